@@ -72,22 +72,6 @@ if {$slew_before == 0 && $worst_hold >= 0.0 && $worst_setup >= 0.0} {
   exit
 }
 
-# Pins of each net before the repair
-proc net_pins {} {
-  set pins {}
-  foreach net [[pnr::block] getNets] {
-    if {[$net getSigType] != "SIGNAL" && [$net getSigType] != "CLOCK"} {
-      continue
-    }
-    set members {}
-    foreach iterm [$net getITerms] {
-      lappend members "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set pins [$net getName] [lsort $members]
-  }
-  return $pins
-}
-
 # Location and master of each cell
 proc inst_places {} {
   set places {}
@@ -105,9 +89,7 @@ remove_fillers
 # Removing the fillers leaves the estimates stale, and repair_design then
 # stops (EST-0104): the parasitics are read again.
 read_parasitics
-set pins_before [net_pins]
 set places_before [inst_places]
-global_route -start_incremental
 
 # Slew first
 # Repeaters and stronger drivers on the extracted wires, scan_en's tree
@@ -155,57 +137,27 @@ foreach inst $locked {
 }
 pnr::say "[llength $locked] cells held in place"
 
-# Wires of changed nets
-# A net whose pins changed or moved loses its wires and is routed again.
-# The resizer already drops the wires of the nets it edits; the moved
-# cells' nets are found here.
-set places_after [inst_places]
-set moved {}
-dict for {name place} $places_after {
-  if {[dict exists $places_before $name] && [dict get $places_before $name] != $place} {
-    dict set moved $name 1
-  }
-}
-# A new cell can take the access point of a neighbour's pin, which stops
-# the router with DRT-1231 on a net that was not edited. The nets of the
-# cells within 1 um of a new cell are routed again too.
-set near {}
-foreach inst [[pnr::block] getInsts] {
-  if {[dict exists $places_before [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set margin [pnr::dbu 1.0]
-  foreach other [[pnr::block] getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] >= [$box xMin] - $margin && [$other_box xMin] <= [$box xMax] + $margin
-        && [$other_box yMax] >= [$box yMin] - $margin && [$other_box yMin] <= [$box yMax] + $margin} {
-      dict set near [$other getName] 1
+# Route everything again
+# The incremental route of the changed nets (14,122 of them, with every
+# net of the cells beside a new one) left 374 markers in the hub's
+# densest cluster after ten passes and 325 after twenty more
+# (lane-flow-6), where the route stage's full route of the same cluster
+# left none. Every signal and clock wire goes, and the design is routed
+# as the route stage routes it.
+proc remove_all_wires {} {
+  set removed 0
+  foreach net [[pnr::block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
     }
   }
+  return $removed
 }
-set rerouted 0
-dict for {name members} [net_pins] {
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] != $members}]
-  foreach member $members {
-    set inst_name [lindex [split $member /] 0]
-    if {[dict exists $moved $inst_name] || [dict exists $near $inst_name]} {
-      set changed 1
-    }
-  }
-  set net [[pnr::block] findNet $name]
-  if {$changed && [$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-set unrouted 0
-foreach net [[pnr::block] getNets] {
-  if {[$net getSigType] == "SIGNAL" && [$net getWire] == "NULL" && [$net getITermCount] > 1} {
-    incr unrouted
-  }
-}
-pnr::say "[dict size $moved] cells moved, $rerouted wires removed, $unrouted nets to route"
+
 # Supply vias under the partitions' pins
 # The cell grid's M5 straps meet the M8 mesh by via stacks at y = 59.2 to
 # 60.4 um, just below the partitions' south edge. Their M5 ends short the
@@ -251,39 +203,24 @@ proc remove_stacks_under_partitions {} {
   return $removed
 }
 
-proc reroute_violating_nets {drc_report} {
-  set names {}
-  set stream [open $drc_report r]
-  foreach line [split [read $stream] "\n"] {
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      if {$name ni {VDD VSS}} {
-        lappend names $name [string map {\\ ""} $name]
-      }
-    }
-  }
-  close $stream
-  set cleared 0
-  foreach name [lsort -unique $names] {
-    set net [[pnr::block] findNet $name]
-    if {$net != "NULL" && [$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  return $cleared
-}
-
 pnr::say "[remove_stacks_under_partitions] supply vias under the partitions removed"
-pnr::say "[reroute_violating_nets [pnr::report_path route_drc.rpt]] nets with router violations to route again"
+pnr::say "[remove_all_wires] wires removed"
 
-global_route -end_incremental \
+# Global route as in the route stage, with the same layer adjustments.
+global_route -congestion_iterations 50 -verbose \
   -congestion_report_file [pnr::report_path eco_congestion.rpt]
 
-# Route the changed nets
-# Should the router still stop on a pin without access point, that pin's
-# net loses its wires and the router runs again, three times at most.
-# Ten passes bound each run, as in the route stage.
-proc route_changed {drc_report} {
+# Fill before the detailed route, as in the route stage.
+pnr::load_platform
+filler_placement $::platform_fill_cells
+check_placement -verbose
+pnr::connect_supplies
+
+# Detailed route
+# Should the router stop on a pin without access point, that pin's net
+# loses its wires and the router runs again, three times at most. Ten
+# passes bound each run, as in the route stage.
+proc route_all {drc_report} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} message]
   set output [utl::teeStringEnd]
@@ -298,7 +235,7 @@ proc route_changed {drc_report} {
 
 set drc_report [pnr::report_path eco_drc.rpt]
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  set pin [route_changed $drc_report]
+  set pin [route_all $drc_report]
   if {$pin == ""} {
     break
   }
@@ -314,12 +251,6 @@ if {$pin != ""} {
 }
 set violations [pnr::count_router_violations $drc_report]
 pnr::say "detailed route left $violations violations"
-
-# Fill again
-pnr::load_platform
-filler_placement $::platform_fill_cells
-check_placement -verbose
-pnr::connect_supplies
 pnr::write_checkpoint 5_route_eco 1
 
 # Timing with extracted wires
