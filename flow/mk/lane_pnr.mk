@@ -153,7 +153,8 @@ $(eval $(call lane_be_stage,eco,$(LANE_DIR)/5_route.odb,5_route_eco.odb,$(LANE_R
 
 eco-lane: $(LANE_DIR)/5_route_eco.odb
 
-# Router markers that the ECO's router leaves are routed again
+# A second repair round on the ECO's own extraction, with the router
+# markers that the ECO left
 $(eval $(call lane_be_stage,eco_fix,$(LANE_DIR)/5_route_eco.odb,5_route_fix.odb,$(LANE_ROUTE_THREADS)))
 
 # Final checkpoint, netlist, DEF and parasitics

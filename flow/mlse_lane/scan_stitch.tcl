@@ -123,13 +123,79 @@ set sync_stages [lsearch -all -inline -regexp [dict keys $first_stages] {sync}]
 pnr::say "[dict size $first_stages] flops take data from the other clock or rst_n,\
  [llength $sync_stages] of them in synchronisers: [lsort $sync_stages]"
 
+# Order by clock gate
+# A scan hop from QN to the next SI has no logic, so it misses hold
+# wherever the next flop's clock comes later than its own by more than
+# about 10 ps at FF. Ordered by place alone, the chains stepped between the
+# branches of different clock gates at nearly every hop: the tree stage
+# then added 6,616 hold buffers that serve only a scan input, and 1,840
+# more on nets that also feed logic, of its 12,497 (lane-flow-6), most of
+# them in the hub beside the links' beat buffers. Here each band keeps
+# the flops behind one gate together: the gates' groups follow each other
+# nearest first, and each group is ordered nearest first from where the
+# previous one ended. A chain then changes branch about once for each
+# gate in its band.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net == "NULL" ? "" : [$net getName]}]
+}
+
+proc order_band_by_gate {band x y} {
+  set groups [dict create]
+  foreach item $band {
+    dict lappend groups [clock_group [lindex $item 0]] $item
+  }
+  set centres {}
+  dict for {key items} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $items {
+      set sum_x [expr {$sum_x + [lindex $item 1]}]
+      set sum_y [expr {$sum_y + [lindex $item 2]}]
+    }
+    lappend centres [list $key [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+  }
+  set order {}
+  foreach centre [pnr::nearest_neighbour_order $centres $x $y] {
+    set part [pnr::nearest_neighbour_order [dict get $groups [lindex $centre 0]] $x $y]
+    set order [concat $order $part]
+    lassign [lrange [lindex $part end] 1 2] x y
+  }
+  return $order
+}
+
+# Bands from west to east, as many as chains; each starts at its south
+# end.
+proc order_chains_by_gate {flops chain_count} {
+  set by_x {}
+  foreach flop $flops {
+    lassign [pnr::inst_centre $flop] x y
+    lappend by_x [list $flop $x $y]
+  }
+  set by_x [lsort -real -index 1 $by_x]
+  set total [llength $by_x]
+  set chains {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set band [lrange $by_x $first $last]
+    set start [lindex [lsort -real -index 2 $band] 0]
+    set order {}
+    foreach item [order_band_by_gate $band [lindex $start 1] [lindex $start 2]] {
+      lappend order [lindex $item 0]
+    }
+    lappend chains $order
+  }
+  return $chains
+}
+
 # Order the chains
 # Chains 0 to 6 share the clk flops in bands from west to east; chain 7
 # holds the reg_clk flops. Where a chain would end on a first stage, the
 # last flop that is not one moves to the end.
-set chains [pnr::order_chains [dict get $domains clk] [expr {$chain_count - 1}]]
+set chains [order_chains_by_gate [dict get $domains clk] [expr {$chain_count - 1}]]
 set chains [linsert $chains $register_chain \
-  [lindex [pnr::order_chains [dict get $domains reg_clk] 1] 0]]
+  [lindex [order_chains_by_gate [dict get $domains reg_clk] 1] 0]]
 set ordered {}
 foreach members $chains {
   set index [expr {[llength $members] - 1}]
@@ -164,7 +230,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set line [format "%5d  %-7s  %5d  %9.1f  %s  %s" $chain $clock [llength $members] $length \
     [[lindex $members 0] getName] [[lindex $members end] getName]]
   puts $report $line
-  pnr::say "chain $line"
+  set changes 0
+  for {set index 1} {$index < [llength $members]} {incr index} {
+    if {[clock_group [lindex $members $index]] != [clock_group [lindex $members [expr {$index - 1}]]]} {
+      incr changes
+    }
+  }
+  pnr::say "chain $line, $changes hops between clock gates"
 }
 close $report
 
