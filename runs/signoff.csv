@@ -28,7 +28,7 @@ mlse_part,excepted_endpoints,0
 mlse_part,exceptions,2
 mlse_part,hold_slack_ns,0.005253
 mlse_part,period_ns,1.25
-mlse_part,power_mw,58.6401
+mlse_part,power_mw,58.6373
 mlse_part,setup_slack_ns,0.05196
 mlse_part,synth_cells,63101
 mlse_part,timed_endpoints,36226
