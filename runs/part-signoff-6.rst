@@ -28,8 +28,8 @@ figure                                 part-signoff-5       part-signoff-6
 =====================================  ===================  ===================
 setup slack, worst (SS)                +52.0 ps             +52.0 ps
 hold slack, worst (FF)                 +5.3 ps              +5.3 ps
-hold slack, SS / TT                    +21.8 / +18.7 ps     +21.8 / +18.7 ps
-clock skew / clock slew                131.1 ps / 44.1 ps   131.1 ps / 44.1 ps
+hold slack, SS / TT                    +21.8 ps / not kept  +21.8 / +18.7 ps
+clock skew / clock slew                not kept             131.1 ps / 44.1 ps
 static IR drop, worst rail             0.252% (1.76 mV)     0.252% (1.76 mV)
 power at the workload                  58.64 mW             58.64 mW
 coverage, lines / branches             100% / 100%          100% / 100%
@@ -38,6 +38,7 @@ DRC, LVS, router violations            0, clean, 0          0, clean, 0
 cell area                              10,056.5 um2         10,056.5 um2
 =====================================  ===================  ===================
 
+"Not kept" marks a figure that part-signoff-5's record does not hold.
 Power reads 58.6373 mW against 58.6401 mW before; the bench's activity
 comes from the gap RTL's bench runs.
 The partition's pending list stays empty.
