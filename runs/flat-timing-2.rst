@@ -24,5 +24,15 @@ The flat FF hold of +2.0 ps equals sign-off's hierarchical figure.
 Shift mode
 ----------
 
-The shift-mode sessions were still running when the session ended; their
-summaries are not part of this record.
+The shift-mode sessions ran in a later session, at ``7676304``, with
+``flow/scripts/flat_timing.tcl`` one session a corner, on copies of the
+same final netlists and parasitics (the partition's whole run was
+writing its own folder again at the time):
+
+::
+
+    mode shift corner SS setup_wns_ps 881.3 setup_tns_ps 0.0 hold_wns_ps 35.2
+    mode shift corner TT setup_wns_ps 978.5 setup_tns_ps 0.0 hold_wns_ps 19.8
+    mode shift corner FF setup_wns_ps 1035.5 setup_tns_ps 0.0 hold_wns_ps 7.8
+
+Setup and hold are met at every corner in shift mode as well.
