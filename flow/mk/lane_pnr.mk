@@ -157,8 +157,12 @@ eco-lane: $(LANE_DIR)/5_route_eco.odb
 # markers that the ECO left
 $(eval $(call lane_be_stage,eco_fix,$(LANE_DIR)/5_route_eco.odb,5_route_fix.odb,$(LANE_ROUTE_THREADS)))
 
+# Router markers that the second round left: the nets in and around them
+# are routed again
+$(eval $(call lane_be_stage,eco_clean,$(LANE_DIR)/5_route_fix.odb,5_route_clean.odb,$(LANE_ROUTE_THREADS)))
+
 # Final checkpoint, netlist, DEF and parasitics
-$(eval $(call lane_be_stage,finish,$(LANE_DIR)/5_route_fix.odb,6_final.odb,$(THREADS)))
+$(eval $(call lane_be_stage,finish,$(LANE_DIR)/5_route_clean.odb,6_final.odb,$(THREADS)))
 
 # GDS
 # stream.py merges the partition's GDS as cell mlse_part into the lane's

@@ -1,0 +1,207 @@
+# Lane router clean-up after the second repair round
+#
+# The second round's incremental route can stall on a few markers where a
+# new net meets wires that the router keeps: lane-flow-7 stopped at 25
+# (9 shorts, 8 metal spacing, 8 cut and end-of-line) through twenty passes,
+# each between a net of the round's new cells and a net or supply strap
+# beside it. Here every net in a marker, and every net of a cell with a
+# pin within 3 um of a marker, loses its wires, and the router takes them
+# again with the whole routed design around them; so does every net whose
+# wire passes through that square. The stage does nothing
+# when the second round left no marker.
+
+# Half the side of the square around each marker whose cells' nets are
+# routed again: about twelve placement sites each way, so that the router
+# can move the neighbours that hem a marker in.
+set margin_um 3.0
+
+source flow/scripts/common_pnr.tcl
+source flow/mlse_lane/config.tcl
+source flow/mlse_lane/lane.tcl
+pnr::begin mlse_lane
+lane::open_checkpoint 5_route_fix {SS FF}
+set ::clock_tree_built 1
+pnr::read_constraints $sdc func
+set_propagated_clock [all_clocks]
+pnr::set_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} {M2 0.50 M3 0.40 M4 0.20 M5 0.20 M6 0.20 M7 0.30} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set fix_report [pnr::report_path eco_fix_drc.rpt]
+set markers [pnr::count_router_violations $fix_report]
+if {$markers == 0} {
+  pnr::say "the second round left no router marker"
+  pnr::write_checkpoint 5_route_clean
+  exit
+}
+pnr::say "$markers router markers to clear"
+
+# Markers as {nets x_min y_min x_max y_max} in um
+proc read_markers {drc_report} {
+  set markers {}
+  set nets {}
+  set stream [open $drc_report r]
+  foreach line [split [read $stream] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      set nets {}
+    }
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VDD VSS}} {
+        lappend nets [string map {\\ ""} $name]
+      }
+    }
+    if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line \
+          -> x0 y0 x1 y1]} {
+      lappend markers [list $nets $x0 $y0 $x1 $y1]
+    }
+  }
+  close $stream
+  if {[llength $markers] == 0} {
+    pnr::fail "no marker read from $drc_report"
+  }
+  return $markers
+}
+
+# Nets to route again: the markers' own and those of every cell with a
+# pin box within the margin of a marker.
+proc nets_near_markers {markers margin} {
+  set names [dict create]
+  set boxes {}
+  foreach marker $markers {
+    lassign $marker nets x0 y0 x1 y1
+    foreach name $nets {
+      dict set names $name 1
+    }
+    lappend boxes [list [pnr::dbu [expr {$x0 - $margin}]] [pnr::dbu [expr {$y0 - $margin}]] \
+      [pnr::dbu [expr {$x1 + $margin}]] [pnr::dbu [expr {$y1 + $margin}]]]
+  }
+  foreach inst [[pnr::block] getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area ax0 ay0 ax1 ay1
+      if {[$box xMax] < $ax0 || [$box xMin] > $ax1 || [$box yMax] < $ay0 || [$box yMin] > $ay1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set names [$net getName] 1
+        }
+      }
+      break
+    }
+  }
+  # Signal wires that pass through a marker's square; clock wires stay
+  # unless they are in a marker, so that the tree keeps its routes.
+  foreach net [[pnr::block] getNets] {
+    if {[$net getSigType] != "SIGNAL" || [$net getWire] == "NULL"} {
+      continue
+    }
+    if {[wire_crosses [$net getWire] $boxes]} {
+      dict set names [$net getName] 1
+    }
+  }
+  return [dict keys $names]
+}
+
+# Whether a segment of the wire overlaps one of the boxes. A segment joins
+# two points of one path; a new path, junction or short starts afresh.
+proc wire_crosses {wire boxes} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+        || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+      set previous {}
+      continue
+    }
+    if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    if {$previous == {}} {
+      set previous [list $x $y]
+    }
+    lassign $previous px py
+    set sx0 [expr {min($x, $px)}]
+    set sx1 [expr {max($x, $px)}]
+    set sy0 [expr {min($y, $py)}]
+    set sy1 [expr {max($y, $py)}]
+    foreach area $boxes {
+      lassign $area ax0 ay0 ax1 ay1
+      if {$sx1 >= $ax0 && $sx0 <= $ax1 && $sy1 >= $ay0 && $sy0 <= $ay1} {
+        return 1
+      }
+    }
+    set previous [list $x $y]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+set cleared 0
+foreach name [nets_near_markers [read_markers $fix_report] $margin_um] {
+  set net [[pnr::block] findNet $name]
+  if {$net != "NULL" && [$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+pnr::say "$cleared nets lose their wires"
+global_route -end_incremental
+
+# Twenty passes; should the router stop on a pin without access point
+# (DRT-1231), that pin's net loses its wires and the router runs again,
+# three times at most.
+proc route_again {drc_report} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return ""
+  }
+  if {![regexp {Pin (\S+) does not have access point} "$output $message" -> pin]} {
+    pnr::fail "detailed route stopped: $message"
+  }
+  return $pin
+}
+
+set clean_report [pnr::report_path eco_clean_drc.rpt]
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set pin [route_again $clean_report]
+  if {$pin == ""} {
+    break
+  }
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+  set net [[[[pnr::block] findInst $inst_name] findITerm $pin_name] getNet]
+  pnr::say "pin $pin has no access point; net [$net getName] is routed again"
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+if {$pin != ""} {
+  pnr::fail "detailed route stopped three times on pins without access point"
+}
+set violations [pnr::count_router_violations $clean_report]
+pnr::say "detailed route left $violations violations"
+
+# Fill again
+pnr::load_platform
+filler_placement $::platform_fill_cells
+check_placement -verbose
+pnr::connect_supplies
+pnr::write_checkpoint 5_route_clean 1
+
+# Timing with extracted wires
+pnr::extract_corners 5_route_clean {SS FF}
+pnr::report_corner_timing [pnr::report_path eco_clean_timing.txt] {SS FF} 20
+unset_case_analysis [get_ports scan_en]
+pnr::say "[sta::max_slew_violation_count] pins over their slew limit on the new extraction"
+set_case_analysis 0 [get_ports scan_en]
