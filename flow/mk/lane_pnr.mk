@@ -157,7 +157,8 @@ eco-lane: $(LANE_DIR)/5_route_eco.odb
 # markers that the ECO left
 $(eval $(call lane_be_stage,eco_fix,$(LANE_DIR)/5_route_eco.odb,5_route_fix.odb,$(LANE_ROUTE_THREADS)))
 
-# Router markers that the second round left: the nets in and around them
+# A last hold repair where the second round left a miss, and the router
+# markers that it left: the nets in and around them
 # are routed again
 $(eval $(call lane_be_stage,eco_clean,$(LANE_DIR)/5_route_fix.odb,5_route_clean.odb,$(LANE_ROUTE_THREADS)))
 

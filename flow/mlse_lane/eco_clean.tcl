@@ -1,4 +1,10 @@
-# Lane router clean-up after the second repair round
+# Lane last hold repair and router clean-up after the second repair round
+#
+# The second round repairs hold to 5 ps with estimated wires on its new
+# nets; routed, one scan hop into rst$_DFF_P_ read -0.3 ps at FF
+# (lane-flow-7). Where the second round's extraction shows a hold miss,
+# hold is repaired again to the same margin, and the new cells' nets are
+# routed with those below.
 #
 # The second round's incremental route can stall on a few markers where a
 # new net meets wires that the router keeps: lane-flow-7 stopped at 25
@@ -6,9 +12,12 @@
 # each between a net of the round's new cells and a net or supply strap
 # beside it. Here every net in a marker, and every net of a cell with a
 # pin within 3 um of a marker, loses its wires, and the router takes them
-# again with the whole routed design around them; so does every net whose
-# wire passes through that square. The stage does nothing
-# when the second round left no marker.
+# again with the whole routed design around them; so does every signal
+# net whose wire passes through that square. The stage does nothing
+# when the second round left no hold miss and no marker.
+
+# Hold margin as in the second round (flow/mlse_lane/eco_fix.tcl).
+set hold_margin 5
 
 # Half the side of the square around each marker whose cells' nets are
 # routed again: about twelve placement sites each way, so that the router
@@ -18,6 +27,7 @@ set margin_um 3.0
 source flow/scripts/common_pnr.tcl
 source flow/mlse_lane/config.tcl
 source flow/mlse_lane/lane.tcl
+source flow/mlse_lane/legalise.tcl
 pnr::begin mlse_lane
 lane::open_checkpoint 5_route_fix {SS FF}
 set ::clock_tree_built 1
@@ -29,14 +39,31 @@ foreach {layer adjustment} {M2 0.50 M3 0.40 M4 0.20 M5 0.20 M6 0.20 M7 0.30} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+pnr::set_dont_use
+
+# New nets get placement estimates; every other net keeps the second
+# round's extracted wires, read after them.
+proc read_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner [pnr::path 5_route_fix.spef]
+  }
+}
+read_parasitics
+
+set worst_hold Inf
+foreach corner {SS FF} {
+  lassign [pnr::corner_slacks $corner] wns tns hold
+  set worst_hold [expr {min($worst_hold, $hold)}]
+}
 set fix_report [pnr::report_path eco_fix_drc.rpt]
 set markers [pnr::count_router_violations $fix_report]
-if {$markers == 0} {
-  pnr::say "the second round left no router marker"
+pnr::say [format "second round left: hold %.1f ps, %d router markers" $worst_hold $markers]
+if {$markers == 0 && $worst_hold >= 0.0} {
+  pnr::say "no hold miss and no router marker: no change"
   pnr::write_checkpoint 5_route_clean
   exit
 }
-pnr::say "$markers router markers to clear"
 
 # Markers as {nets x_min y_min x_max y_max} in um
 proc read_markers {drc_report} {
@@ -144,10 +171,72 @@ proc wire_crosses {wire boxes} {
   }
 }
 
+proc inst_places {} {
+  set places {}
+  foreach inst [[pnr::block] getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+# Nets of the cells that the repair adds, resizes or moves
+proc changed_nets {places_before} {
+  set names {}
+  foreach inst [[pnr::block] getInsts] {
+    set name [$inst getName]
+    set place [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $places_before $name] && [dict get $places_before $name] == $place} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return $names
+}
+
 remove_fillers
+read_parasitics
 global_route -start_incremental
+set names {}
+if {$worst_hold < 0.0} {
+  set places_before [inst_places]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+  # New cells keep a site of room on each side (DRT-1231); only new and
+  # resized cells move in legalisation.
+  set added {}
+  set locked {}
+  foreach inst [[pnr::block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places_before $name]} {
+      lappend added $name
+    } elseif {[$inst getPlacementStatus] == "PLACED"
+              && [lindex [dict get $places_before $name] 2] == [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[llength $added] > 0} {
+    set_placement_padding -instances [get_cells $added] -left 1 -right 1
+  }
+  lane::legalise
+  if {[llength $added] > 0} {
+    set_placement_padding -instances [get_cells $added] -left 0 -right 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set names [changed_nets $places_before]
+  pnr::say "[llength $added] hold cells added"
+}
+if {$markers > 0} {
+  set names [concat $names [nets_near_markers [read_markers $fix_report] $margin_um]]
+}
 set cleared 0
-foreach name [nets_near_markers [read_markers $fix_report] $margin_um] {
+foreach name [lsort -unique $names] {
   set net [[pnr::block] findNet $name]
   if {$net != "NULL" && [$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
