@@ -41,3 +41,7 @@ ci-dry-3,b73bad1,ci,,,,,,
 lane-eco-6,7ecce36,5_route_eco,38.3,0.0,2.0,,374,
 lane-fix-6,e467954,5_route_fix,37.7,0.0,2.0,,325,
 lane-signoff-4,425110d,signoff,37.7,,2.0,,0,7834.8
+part-signoff-6,7676304,signoff,52.0,0.0,5.3,0,0,10056.5
+lane-cts-8,4770729,4_cts,95.3,0.0,10.7,,,7348.3
+lane-route-8,4770729,5_route,79.1,0.0,-18.0,0,0,
+lane-eco-8,4770729,5_route_eco,104.9,0.0,-13.1,,0,
