@@ -162,8 +162,12 @@ $(eval $(call lane_be_stage,eco_fix,$(LANE_DIR)/5_route_eco.odb,5_route_fix.odb,
 # are routed again
 $(eval $(call lane_be_stage,eco_clean,$(LANE_DIR)/5_route_fix.odb,5_route_clean.odb,$(LANE_ROUTE_THREADS)))
 
+# A delay buffer in front of each hold endpoint that the last routing
+# left below 2 ps
+$(eval $(call lane_be_stage,eco_hold,$(LANE_DIR)/5_route_clean.odb,5_route_hold.odb,$(LANE_ROUTE_THREADS)))
+
 # Final checkpoint, netlist, DEF and parasitics
-$(eval $(call lane_be_stage,finish,$(LANE_DIR)/5_route_clean.odb,6_final.odb,$(THREADS)))
+$(eval $(call lane_be_stage,finish,$(LANE_DIR)/5_route_hold.odb,6_final.odb,$(THREADS)))
 
 # GDS
 # stream.py merges the partition's GDS as cell mlse_part into the lane's
