@@ -81,11 +81,12 @@ dict for {name slack} $endpoints {
   lappend changed [sta::sta_to_db_net [get_nets -of_objects $pin]]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   lassign [$inst getLocation] x y
-  set buffer_name "hold_last_$index"
-  insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+  # insert_buffer appends a number to the name that it is given, so the
+  # cell is taken from what it returns.
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $delay_cell -load_pins $pin \
     -location [list [pnr::microns $x] [pnr::microns $y]] \
-    -buffer_name $buffer_name -net_name "${buffer_name}_net"
-  lappend added $buffer_name
+    -buffer_name "hold_last_$index" -net_name "hold_last_${index}_net"]]
+  lappend added [$buffer getName]
   incr index
 }
 
@@ -104,6 +105,8 @@ set_placement_padding -instances [get_cells $added] -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# A cell left on top of another stops the stage here, before the route.
+check_placement -verbose
 set cleared 0
 foreach net $changed {
   if {[$net getWire] != "NULL"} {
