@@ -45,3 +45,7 @@ part-signoff-6,7676304,signoff,52.0,0.0,5.3,0,0,10056.5
 lane-cts-8,4770729,4_cts,95.3,0.0,10.7,,,7348.3
 lane-route-8,4770729,5_route,79.1,0.0,-18.0,0,0,
 lane-eco-8,4770729,5_route_eco,104.9,0.0,-13.1,,0,
+lane-eco-7,fb3d53d,5_route_eco,44.9,0.0,-9.6,,0,
+lane-fix-7,4770729,5_route_fix,44.9,0.0,-0.3,,25,
+lane-clean-7,a3a3e59,5_route_clean,46.9,0.0,-1.1,,0,
+ci-dry-4,16452cb,ci,,,,,,
