@@ -6,7 +6,8 @@
 # (lane-flow-7), where the resizer had left it above 5 ps on estimated
 # wires twice. Here each FF hold endpoint below the threshold gets one
 # delay buffer in front of its pin, placed beside it, and only the nets
-# that change are routed. The stage does nothing when no endpoint is
+# that change are routed; where it is enough, an RVT twin of the launch
+# flop takes the place of the buffer and nothing is routed. The stage does nothing when no endpoint is
 # below the threshold.
 
 # Threshold
@@ -64,6 +65,65 @@ if {[dict size $endpoints] == 0} {
   pnr::say "no hold endpoint below $threshold_ps ps: no change"
   pnr::write_checkpoint 5_route_hold
   exit
+}
+
+# Slower launch first
+# An LVT flop that launches a short path becomes its RVT twin: same
+# footprint and pins, so the wires and their extraction stay, and its
+# clock-to-output grows by some ps at FF (41.9 ps for SDFHx1 LVT into
+# rst's scan input). The swap stands only if no setup or hold slack at
+# SS or FF falls below 0 and every endpoint then clears the threshold;
+# otherwise it is undone and the buffers below do the work.
+proc rvt_twin {master_name} {
+  if {![string match *_ASAP7_75t_L $master_name]} {
+    return ""
+  }
+  return [string map {_ASAP7_75t_L _ASAP7_75t_R} $master_name]
+}
+
+proc worst_slacks {} {
+  set worst_setup Inf
+  set worst_hold Inf
+  foreach corner {SS FF} {
+    lassign [pnr::corner_slacks $corner] wns tns hold
+    set worst_setup [expr {min($worst_setup, $wns)}]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+  }
+  return [list $worst_setup $worst_hold]
+}
+
+set swapped {}
+foreach scene {ss ff} {
+  foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $threshold_ps] {
+    set cell [get_cells -of_objects [get_property $path_end startpoint]]
+    set inst [sta::sta_to_db_inst $cell]
+    set master_name [[$inst getMaster] getName]
+    set twin [rvt_twin $master_name]
+    if {$twin == "" || ![[$inst getMaster] isSequential] || [dict exists $swapped [$inst getName]]} {
+      continue
+    }
+    replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+    dict set swapped [$inst getName] [list $cell $master_name]
+    pnr::say "[$inst getName]: $master_name -> $twin"
+  }
+}
+lassign [worst_slacks] swap_setup swap_hold
+pnr::say [format "after the swaps: setup %.1f ps, hold %.1f ps" $swap_setup $swap_hold]
+if {[dict size $swapped] > 0 && $swap_setup >= 0.0 && $swap_hold >= $threshold_ps} {
+  pnr::say "[dict size $swapped] launch flops swapped to RVT; no wire changes"
+  pnr::load_platform
+  check_placement -verbose
+  pnr::write_checkpoint 5_route_hold 1
+  pnr::report_corner_timing [pnr::report_path eco_hold_timing.txt] {SS FF} 20
+  exit
+}
+dict for {name swap} $swapped {
+  lassign $swap cell master_name
+  replace_cell $cell [lindex [get_lib_cells */$master_name] 0]
+}
+if {[dict size $swapped] > 0} {
+  pnr::say "swaps undone: buffers instead"
 }
 if {[dict size $endpoints] > 50} {
   pnr::fail "[dict size $endpoints] hold endpoints below $threshold_ps ps: a repair round, not this stage"
