@@ -49,3 +49,5 @@ lane-eco-7,fb3d53d,5_route_eco,44.9,0.0,-9.6,,0,
 lane-fix-7,4770729,5_route_fix,44.9,0.0,-0.3,,25,
 lane-clean-7,a3a3e59,5_route_clean,46.9,0.0,-1.1,,0,
 ci-dry-4,16452cb,ci,,,,,,
+handoff-2,7856dd6,handoff,46.9,0.0,2.2,,,
+flat-timing-3,7856dd6,flat,46.9,0.0,2.2,,,
