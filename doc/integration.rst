@@ -10,8 +10,8 @@ the Oroblanco-MLSE interface.
 
 Figures name the run that measured them (the table of runs and the run
 records in ``runs/``).
-Figures marked *release* are filled from the release run; until then the
-figure of the current build is given with its run.
+The release run (``make signoff`` from a clean checkout) has not run;
+each figure is that of the current build, with its run.
 
 Hand-off views
 --------------
@@ -90,8 +90,9 @@ Partitions                  four ``mlse_part``, 103.248 x 226.260 um,
 ==========================  ===========================================
 
 Source: ``make check-final-lane`` on the final database of run
-``lane-flow-5`` (outline ratio 2.000, no cell and no supply wire below M8
-in the keep-out, no signal wire point in it).
+``lane-flow-7`` (outline ratio 2.000, no cell and no supply wire below M8
+in the keep-out, no signal wire point in it, utilization 63.28% against
+the target of 65%).
 
 The keep-out is for the chip's process and temperature monitor.
 It holds no cell, no signal wire and no supply wire below M8.
@@ -107,19 +108,19 @@ in the lane's blockage).
 Pins
 ----
 
-Signal pins, by edge and layer, from the lane's hand-off abstract
-(coordinates in um from the lane's origin; current build, run
-``lane-flow-5``):
+Signal pins, by edge and layer, from the final DEF (coordinates in um
+from the lane's origin; run ``lane-flow-7``, whose pins are those of
+``lane-flow-6``):
 
 ===================  =====  ===================  ====================  =====
 Interface            Edge   Layers               Span                  Pins
 ===================  =====  ===================  ====================  =====
-``smp_``             west   M4 (249), M6 (145)   y 2.256 to 104.700    394
-``dec_``             east   M4                   y 31.164 to 38.172    74
+``smp_``             west   M4 (302), M6 (93)    y 4.572 to 104.700    395
+``dec_``             east   M4 (74), M6 (1)      y 31.164 to 43.600    75
 ``rp_``              north  M3 (58), M5 (25)     x 116.973 to 121.077  83
 ``reg_clk``          north  M5                   x 115.500             1
 ``rst_n``            north  M5                   x 116.124             1
-``scan_``            south  M3 (21), M5 (60)     x 16.245 to 567.405   81
+``scan_``            south  M3 (21), M5 (60)     x 16.965 to 567.405   81
 ``clk``              south  M5                   x 347.340             1
 ===================  =====  ===================  ====================  =====
 
@@ -127,9 +128,10 @@ The samples enter below the keep-out, and the register port, ``reg_clk``
 and ``rst_n`` sit on the north edge just east of it.
 Each partition's eight scan chains enter and leave under that partition;
 the top level's chains and ``scan_en`` under the hub.
-The supply pins ``VDD`` and ``VSS`` are the lane's whole M9 straps: 57 of
-``VDD`` and 56 of ``VSS``, 1.6 um wide and upright, ``VDD`` centred on
-x = 10, 20, ... 570 um and ``VSS`` on x = 15, 25, ... 565 um.
+The supply pins ``VDD`` and ``VSS`` are the lane's whole M9 straps: 115 of
+each, 1.44 um wide and upright over the full height, ``VDD`` centred on
+x = 1.25, 6.25, ... 571.25 um and ``VSS`` on x = 3.75, 8.75, ... 573.75 um
+(final DEF of ``lane-flow-7``).
 
 Power
 -----
@@ -139,29 +141,29 @@ The chip feeds each lane from bumps through the lane's own M9 straps.
 - Bumps (pads 16 um square): ``VDD`` pads on a 50 um grid from (25, 25)
   um, ``VSS`` pads on the same grid offset by 25 um in x and y, in the
   lane's coordinates: 66 ``VDD`` and 55 ``VSS`` pads a lane.
-  Sign-off feeds the grid at 528 ``VDD`` and 440 ``VSS`` points on the M9
-  straps under the pads (run ``lane-signoff-3``).
+  Sign-off feeds the grid at 792 ``VDD`` and 660 ``VSS`` points on the M9
+  straps under the pads (``signoff/mlse_lane_power.toml``, written by the
+  lane's power grid stage).
   A chip bump grid that is not in step with each lane's straps changes
   the drop.
-- Mesh: M9 straps upright and M8 straps across, 1.6 um wide, ``VDD`` and
-  ``VSS`` alternating 5 um apart (each net every 10 um), over the whole
-  die.
+- Mesh: M9 straps upright and M8 straps across, 1.44 um wide, ``VDD`` and
+  ``VSS`` alternating 2.5 um apart (each net every 5 um), over the whole
+  die; three straps of a net lie under each of its pads.
   M8 and M9 carry supply only: the lane has no signal wire on them.
 - Below: M7 straps of 0.544 um every 10.8 um over each partition join its
-  M6 supply pins; M5 straps every 5.4 um over the core and every 2.16 um
-  over the memories; M1 and M2 rails along the rows.
+  M6 supply pins; M5 straps of 0.12 um every 5.4 um over the core and of
+  0.408 um every 2.16 um over the memories; M1 and M2 rails along the
+  rows.
 - Supply: 0.70 V (ASAP7 typical).
-- Power at the workload: 272.27 mW a lane at TT (run ``lane-signoff-3``),
+- Power at the workload: 272.16 mW a lane at TT (run ``lane-signoff-5``),
   about 389 mA from 0.70 V; each partition 58.64 mW of it (run
-  ``part-signoff-5``). Eight lanes take about 2.18 W.
-  *release*
+  ``part-signoff-6``). Eight lanes take about 2.18 W.
 - IR budget: 3% of the supply from bump to cell on each rail, split 2.5%
   in the lane's own grid and 0.5% inside a partition.
   The partition reads VDD 0.252% (1.76 mV) and VSS 0.239% (1.67 mV) (run
-  ``part-signoff-5``).
-  The lane reads VDD 4.60% (32.2 mV) and VSS 5.66% (39.6 mV), worst at
-  the reorder buffer's memory ``u_rob.u_mem1`` in the south-east corner
-  (run ``lane-signoff-3``): over its budget and open. *release*
+  ``part-signoff-6``).
+  The lane reads 2.40% (16.8 mV) on its worst rail (run
+  ``lane-signoff-5``), within its 2.5%.
 
 Clocks
 ------
@@ -170,27 +172,20 @@ Clocks
 register clock (10 ns), asynchronous to ``clk``.
 In scan shift both run at 100 MHz.
 
-Insertion delay, the mean arrival at the registers from the clock pin, and
-the spread of the port registers (run ``lane-signoff-3`` for the lane, run
-``part-signoff-5`` for the partition):
+Insertion delay, the mean arrival at the registers from the clock pin
+(run ``lane-signoff-5`` for the lane, run ``part-signoff-6`` for the partition):
 
 ============  ================  ================  ================
 Corner        ``clk`` lane      ``reg_clk`` lane  ``clk`` partition
 ============  ================  ================  ================
-SS            483.4 ps,         363.6 ps,         335.9 ps,
-              port skew 141.0   port skew 125.6   port skew 34.3
-TT            366.4 ps,         272.0 ps,         246.4 ps,
-              port skew 98.2    port skew 93.4    port skew 32.6
-FF            300.4 ps,         222.3 ps,         196.0 ps,
-              port skew 80.5    port skew 75.0    port skew 31.1
+SS            535.5 ps          202.7 ps          335.9 ps
+TT            404.2 ps          152.1 ps          246.4 ps
+FF            330.4 ps          124.8 ps          196.0 ps
 ============  ================  ================  ================
 
-All figures in ps.
-Sign-off's clock skew of the lane's ``clk`` registers is 407.9 ps (run
-``lane-signoff-3``): the hub's gated branches arrive up to 414 ps after
-its earliest flops (run ``lane-flow-5``).
-The ``clk`` port skew is over its 62.5 ps limit at every corner, and
-open. *release*
+Sign-off's ``clk`` port skew is 51.1 ps against 62.5 ps, its clock slew
+38.8 ps against 60 ps, and the skew over all ``clk`` registers 118.8 ps
+(run ``lane-signoff-5``).
 
 The timing models carry the insertion delay as the minimum and maximum
 clock tree path of ``clk`` and ``reg_clk``, without source latency.
@@ -239,11 +234,15 @@ Scan
 
 - 40 chains: ``scan_in[39:0]`` to ``scan_out[39:0]``, one shift enable
   ``scan_en`` (1 shifts).
-- Chains 0 to 6 are the top level's on ``clk``, 1,081 to 1,082 flops each;
-  chain 7 the top level's on ``reg_clk``, 99 flops; chains ``8p+8`` to
-  ``8p+15`` are partition ``p``'s, 1,096 flops each (``make
-  check-final-lane`` and ``make check-scan-lane`` on the final databases of
-  runs ``lane-flow-5`` and ``part-flow-5``).
+- Chains 0 to 6 are the top level's on ``clk``, 1,466 to 1,467 flops
+  each; chain 7 the top level's on ``reg_clk``, 99 flops; chains ``8p+8``
+  to ``8p+15`` are partition ``p``'s, 1,096 flops each (``make
+  check-final-lane`` and ``make check-scan-lane`` on the final databases
+  of runs ``lane-flow-7`` and ``part-flow-5``).
+  In ``lane-flow-7`` the top level's chains follow placement alone; the
+  committed scan stage keeps each clock gate's flops together
+  (run ``lane-flow-8``), which a chip built from the committed flow
+  gets.
   No chain crosses clock domains.
 - Every flop is a scan flop with an inverting output (``SDFH``), so data
   inverts at each stage: a chain of odd length returns its input
@@ -348,22 +347,19 @@ sign-off takes as black boxes with their LEF pins.
 Open items
 ----------
 
-The top level is not signed off (run ``lane-signoff-3``: SIGNOFF OPEN).
-Open, each with its figure:
+The top level is signed off (run ``lane-signoff-5``: SIGNOFF PASS).
+Open:
 
-- output hold at FF, -3.9 ps on 10 of 147 ``dec_data`` endpoints;
-- ``clk`` port skew, 141.0 ps at SS against 62.5 ps;
-- clock slew, 104.4 ps at TT against 60 ps on 311 flops behind the LMS
-  banks' clock gates;
-- electrical slew, 90 pins over 320 ps at SS;
-- static IR drop, VDD 4.60% and VSS 5.66% against 2.5%;
-- flat timing, hold -4.7 ps at FF on seven endpoints (run
-  ``flat-timing-1``);
-- review finding R17: a cycle with ``smp_valid`` at 0 ends a burst, so a
-  source that pauses within a burst is not served.
+- ``signoff run --release`` has not run on the top level, and was
+  stopped on the partition;
+- the hand-off views of run ``handoff-2`` come from lane-flow-7, whose
+  scan chains follow placement alone; the committed flow orders them by
+  clock gate (run ``lane-flow-8``, not signed off), which moves the
+  ``scan_`` pins and chain lengths of a rebuilt lane;
+- the memories' typical-only views (below).
 
-The partition is signed off (run ``part-signoff-5``: SIGNOFF PASS).
-*release*
+The partition is signed off (run ``part-signoff-6``: SIGNOFF PASS).
+``make signoff``, the release run from a clean checkout, has not run.
 
 Platform without SLVT
 ---------------------
@@ -420,5 +416,7 @@ writes ``MANIFEST`` with each file's MD5 and source.
 The SLVT results: no SLVT instance in either level's final netlist and no
 SLVT cell or implant shape in either level's final GDS
 (``flow/scripts/check_slvt.py`` at ``make final-part`` and
-``make final-lane``, and on the hand-off files in ``make handoff``).
-*release*
+``make final-lane``, and on the hand-off files in ``make handoff``): run
+``handoff-2`` reads 72,295 instances in the partition's netlist and
+53,113 in the lane's, none SLVT, and no shape on the SLVT implant 97/0
+in either GDS.

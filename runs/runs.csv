@@ -51,3 +51,4 @@ lane-clean-7,a3a3e59,5_route_clean,46.9,0.0,-1.1,,0,
 ci-dry-4,16452cb,ci,,,,,,
 handoff-2,7856dd6,handoff,46.9,0.0,2.2,,,
 flat-timing-3,7856dd6,flat,46.9,0.0,2.2,,,
+lane-signoff-5,7856dd6,signoff,46.9,,2.7,,0,7850.0

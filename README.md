@@ -10,37 +10,35 @@ An LMS unit refines each ONU's kernel from decision-directed errors.
 
 ![mlse_lane after routing](doc/images/mlse_lane_route.png)
 
-The partition `mlse_part` is signed off: its whole sign-off run
-(`part-signoff-5`) ends with SIGNOFF PASS, 27 checks, and its pending
-list is empty.
-Its RTL has not changed since: the gap change below is in the top level
-only.
+The partition `mlse_part` is signed off: its whole sign-off run on the
+current design list (`part-signoff-6`, commit `7676304`) ends with
+SIGNOFF PASS, 27 checks, and its pending list is empty.
+Its RTL bytes have not changed since `part-signoff-5`.
 
-The top level `mlse_lane` is not signed off.
-Its RTL now takes words with gaps inside a burst (design review R17): a
-burst runs from `smp_burst_start` to the new `smp_burst_end`, windows and
-decisions advance on valid words only, and `dec_valid` repeats the
-input's valid pattern 122 cycles later.
-The top level was rebuilt on that RTL with a new clock tree, power grid
-and ECO (run `lane-flow-6`, commits `b7956f9` to `e467954`).
-Its routing is not clean: the ECO's router left 374 markers and the
-clean-up stage 325, in the hub's densest cluster of cells, where 6,711 of
-the tree stage's 12,497 hold buffers stand beside the links' beat
-buffers.
-Its whole sign-off run on the rebuilt layout, `lane-signoff-4` (commit
-`425110d`), ends with SIGNOFF FAIL: 27 checks pass (slack, clocks, IR,
-DRC on 337 of 1,682 windows, LVS, routing, gate-level runs and power
-among them); electrical fails on one slew pin 5.4 ps over its limit at
-SS, and levels fails because the partition's whole run predates the
-top-level RTL change and has not run again.
+The top level `mlse_lane` takes words with gaps inside a burst (design
+review R17): a burst runs from `smp_burst_start` to `smp_burst_end`,
+windows and decisions advance on valid words only, and `dec_valid`
+repeats the input's valid pattern 122 cycles later.
+Its current layout is `lane-flow-7` (commits `fb3d53d` to `a3a3e59`): the
+placement, clock tree and route of `lane-flow-6`, then an ECO that routes
+the whole design again after its repair, a second repair round on the
+ECO's own extraction, and a clean-up of the second round's router
+markers.
+The router leaves 0 markers (325 in `lane-flow-6`); the last hold miss
+(-1.1 ps at FF on a scan hop into `rst$_DFF_P_`) is closed by swapping
+its launch flop to the RVT twin, which changes no wire (`eco_hold`).
+The top level's whole sign-off run `lane-signoff-5` (commit `7856dd6`)
+ends with SIGNOFF PASS, 29 checks, with `signoff/pending` empty.
+Both levels are signed off.
 
 ## Targets and results
 
-The partition's figures come from its whole sign-off run `part-signoff-5`
-(commit `bfd85b1`).
+The partition's figures come from its whole sign-off run `part-signoff-6`
+(commit `7676304`).
 The top level's bench figures come from the function runs of the gap
-RTL (CI dry run `ci-dry-3`, commit `b73bad1`); its layout figures from
-the flow's own reports of `lane-flow-6`.
+RTL (CI dry run `ci-dry-4`, commit `16452cb`); its layout figures from
+its whole sign-off run `lane-signoff-5` (commit `7856dd6`) on the
+layout of `lane-flow-7`.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -48,21 +46,21 @@ the flow's own reports of `lane-flow-6`.
 | Decisions a valid word, at the line rate with gaps | 64 | 64.00 | bench `gaps_line_rate` |
 | Burst switch | at most 12 cycles | 10, with gaps in the switch's cycles | bench `workload`, `gaps_edges`, `BSW.MAX` |
 | Output latency | constant | 122 cycles on every word, gaps included | every bench run |
-| Partition setup and hold, every mode and corner | slack at least 0 | setup +52.0 ps, hold +5.3 ps (FF), output hold +59.6 ps | run `part-signoff-5` |
-| Partition clocks, electrical, DRC, LVS, equivalence, gate-level runs | clean | clean | run `part-signoff-5` |
-| Partition static IR drop | 0.5% | VDD 0.252% (1.76 mV), VSS 0.239% at 58.64 mW | run `part-signoff-5` |
-| Top-level routing | clean | 0 violations after detailed routing; 325 router markers after the ECO and its clean-up (open) | run `lane-flow-6` |
-| Top-level setup and hold, every mode and corner | slack at least 0 | setup +37.7 ps (func, SS); hold +2.0 ps (FF), +13.1 ps (TT), +17.8 ps (SS) | run `lane-signoff-4` |
-| Top-level clocks | port skew at most 62.5 ps, clock slew at most 60 ps | port skew 50.4 ps, clock slew 38.8 ps; 16 of 16 | run `lane-signoff-4` |
-| Top-level electrical | slew at most 320 ps | 1 pin at 325.4 ps at SS (open, in `signoff/pending`) | run `lane-signoff-4` |
-| Top-level static IR drop | 2.5% | 2.40% (16.8 mV) worst rail | run `lane-signoff-4` |
-| Top-level DRC and LVS | clean | DRC clean on the 337 of 1,682 windows that sign-off draws; LVS clean | run `lane-signoff-4` |
-| Flat timing, both levels | slack at least 0 | function mode met at SS, TT and FF: setup +37.7 ps (SS), hold +2.0 ps (FF); shift mode not finished in the session | `make flat-timing`, run `flat-timing-2` |
-| Outline | at most 165,060 um2, fixed at RTL freeze | 574.560 x 287.280 um (165,059.6 um2) | `make check-final-lane` |
-| SLVT instances and cells | none | 0 in every netlist and GDS checked | `check_slvt.py` |
-| Coverage | 90% lines and branches | top 99.06/97.13%, partition 100/100% | CI dry run `ci-dry-3` (commit `b73bad1`) |
-| Mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 14 of 20, partition 27 of 30 and 17 of 20 | CI dry run `ci-dry-3` (commit `b73bad1`) |
-| Top-level cells | 12,000 planned, 36,000 ceiling | 34,927 synthesized, 53,003 in the final netlist | run `lane-flow-6` |
+| Partition setup and hold, every mode and corner | slack at least 0 | setup +52.0 ps, hold +5.3 ps (FF), output hold +59.6 ps | run `part-signoff-6` |
+| Partition clocks, electrical, DRC, LVS, equivalence, gate-level runs | clean | clean | run `part-signoff-6` |
+| Partition static IR drop | 0.5% | VDD 0.252% (1.76 mV), VSS 0.239% at 58.64 mW | run `part-signoff-6` |
+| Top-level routing | clean | 0 router markers after the ECO's whole route, the second round and the clean-up (325 in `lane-flow-6`) | run `lane-flow-7` |
+| Top-level setup and hold, every mode and corner | slack at least 0 | setup +46.9 ps (func, SS); hold +2.7 ps (FF), +11.0 ps (TT), +9.6 ps (SS) | run `lane-signoff-5` |
+| Top-level clocks | port skew at most 62.5 ps, clock slew at most 60 ps | port skew 51.1 ps, clock slew 38.8 ps; 16 of 16 | run `lane-signoff-5` |
+| Top-level electrical | slew at most 320 ps | 0 pins over; 13 of 13 | run `lane-signoff-5` |
+| Top-level static IR drop | 2.5% | 2.40% (16.8 mV) worst rail at 272.16 mW | run `lane-signoff-5` |
+| Top-level DRC and LVS | clean | DRC clean on the 337 of 1,682 windows that sign-off draws; LVS clean | run `lane-signoff-5` |
+| Flat timing, both levels | slack at least 0 | met in both modes at SS, TT and FF: setup +46.9 ps (func, SS), hold +2.2 ps (func, FF), shift hold +6.4 ps (FF) | `flat_timing.tcl` sessions of `make flat-timing`, run `flat-timing-3` |
+| Outline | at most 165,060 um2, fixed at RTL freeze | 574.560 x 287.280 um (165,059.6 um2); scan shift 40 of 40 chains | `make check-final-lane`, `make check-scan-lane`, run `lane-flow-7` |
+| SLVT instances and cells | none | 0 in both levels' hand-off netlists and GDS | `check_slvt.py` in `make handoff`, run `handoff-2` |
+| Coverage | 90% lines and branches | top 99.06/97.13%, partition 100/100% | CI dry run `ci-dry-4` (commit `16452cb`) |
+| Mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 14 of 20, partition 27 of 30 and 17 of 20 | CI dry run `ci-dry-4` (commit `16452cb`) |
+| Top-level cells | 12,000 planned, 36,000 ceiling | 34,927 synthesized, 53,106 placed | run `lane-signoff-5` |
 
 Runs are recorded in `runs/runs.csv` with the commit of each; a record
 of each run that decided something is in `runs/`.
@@ -72,26 +70,35 @@ those figures are estimates.
 
 ## Open items
 
-- The top level is not signed off (`lane-signoff-4`): one electrical
-  slew pin (pending row), and the partition's whole run has to be made
-  again on the current RTL for the levels check.
-- Top-level routing: 325 router markers in the hub after the ECO and its
-  clean-up stage. The tree stage's 12,497 hold buffers crowd the hub
-  beside the links' beat buffers; which paths they serve is not
-  analysed.
+- `signoff run --release` has not run on the top level. On the
+  partition (`part-release-1`, `--out build/signoff_release`) it was
+  stopped by hand after its gate-level check, for memory beside the top
+  level's run; every check up to that point passed.
+- The committed flow differs from the build of `lane-flow-7` in two
+  stages, and a rebuild from the committed files has not run:
+  - the scan chains are now ordered by clock gate within each band
+    (`4770729`). On `lane-flow-6`'s placement this cut the tree stage's
+    hold buffers from 12,497 to 7,094 and gave +104.9 ps of SS setup
+    after the ECO (`lane-flow-8`); that run was stopped in its second
+    repair round for the session's time.
+  - `eco_hold`'s buffer path (one delay buffer in front of each hold
+    endpoint below 2 ps) failed its placement check on its first run (a
+    naming fault, fixed in `f605eac`) and has not run since; its RVT
+    swap path made the signed-off layout.
+- Each repair round's route moves hold by a few ps: the ECO's whole
+  route turned +12 ps of margin into -9.6 ps at FF, since the clock
+  nets were routed again too. Keeping the clock wires in that route is
+  the next step; it has not run.
 - The spine repeater chains for the target broadcast exist in the
-  placement script behind `LANE_SPINE_REPEATERS` and are off: they have
-  been tried on a placed copy only. The ECO repairs slew on the routed
-  top instead.
-- The top-level clock tree inserts 12,497 hold buffers; which paths of
-  the gap RTL need them is not analysed.
+  placement script behind `LANE_SPINE_REPEATERS` and are off; the ECO
+  repairs slew on the routed top instead.
 - Review finding R24: the end flag is an input that the requirements do
   not name; the specification records it as a change of the plan's
   interface.
 - Mutants that survive are explained by analysis in the verification
   document; lane mutants 18 and 96 (earlier 97) are equivalent at the
-  ports.
-- `make signoff` (the release run) has not run.
+  ports, and no test catches them.
+- `make signoff` (the release run from a clean checkout) has not run.
 
 ## Using the repository
 
