@@ -52,3 +52,4 @@ ci-dry-4,16452cb,ci,,,,,,
 handoff-2,7856dd6,handoff,46.9,0.0,2.2,,,
 flat-timing-3,7856dd6,flat,46.9,0.0,2.2,,,
 lane-signoff-5,7856dd6,signoff,46.9,,2.7,,0,7850.0
+part-release-2,084bfa9,signoff-release,52.0,0.0,5.3,0,0,10056.5
