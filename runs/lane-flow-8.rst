@@ -1,12 +1,12 @@
-lane-flow-8: scan chains ordered by clock gate (partial run)
-============================================================
+lane-flow-8: scan chains ordered by clock gate
+==============================================
 
 The top level from its scan stitch on, with the chains of each band kept
 together by clock gate (``flow/mlse_lane/scan_stitch.tcl`` of
 ``4770729``), on lane-flow-6's global placement, in a build folder of its
 own (``BUILD=build/exp_scan``).
-The run was stopped in the second repair round for the session's time;
-it is not signed off.
+The run was stopped in its second repair round at the end of one
+session and went on from that round's input in the next, at ``084bfa9``.
 
 Cause
 -----
@@ -67,10 +67,61 @@ ECO                +38.3 ps    +104.9 ps   +2.0 ps     -13.1 ps    see below
 
 The ECO's figures for lane-flow-6 are those of its incremental route.
 
-State
------
+Repair rounds and finish
+------------------------
 
-The second round (``eco_fix.tcl``) was stopped in its detailed route.
-The databases up to ``5_route_eco.odb`` stand in ``build/exp_scan``.
-The committed scan stitch is this order: a rebuild from the committed
-files builds lane-flow-8's chains, not lane-flow-7's.
+``eco_fix``, ``eco_clean``, ``eco_hold`` and ``finish`` on 8 threads, then
+the GDS rule's ``stream.py`` command, each as above, at ``084bfa9`` (the
+scripts of ``eco_clean.tcl`` ``a3a3e59``, ``eco_hold.tcl`` ``7856dd6``).
+
+=============  ==========  ==========  ==========  ==========  ==========
+stage          SS setup    SS hold     FF hold     slew pins   router
+                                                   over        markers
+=============  ==========  ==========  ==========  ==========  ==========
+eco            +104.9 ps   +13.6 ps    -13.1 ps    28          0
+eco_fix        +105.1 ps   +21.7 ps    -0.6 ps     0           0
+eco_clean      +105.1 ps   +21.7 ps    +2.6 ps     0           0
+eco_hold       +105.1 ps   +21.7 ps    +2.6 ps     0           0
+=============  ==========  ==========  ==========  ==========  ==========
+
+Figures are the flow's own, on each stage's extraction; slew pins are
+counted with ``scan_en`` free.
+
+- eco_fix: 28 slew pins repaired to 0, 368 new cells, 365 nets lose their
+  wires; the router left 0 violations (39 minutes).
+- eco_clean: 6 hold cells; the router left 0 violations (41 minutes).
+- eco_hold: no hold endpoint below 2 ps; the stage writes its input
+  unchanged (2 minutes).
+- finish: 0 signal wire points in the keep-out; 10 minutes.
+- GDS: ``check_slvt.py`` on the final netlist and GDS: 47,965 instances
+  (RVT 33,202, LVT 14,756, SLVT 0, other 7), 193 GDS cells, 0 shapes on
+  the SLVT implant 97/0, PASS.
+
+Checks on the final database
+----------------------------
+
+- ``make check-final-lane`` (``-o`` on both levels' final files):
+  ``check_floorplan: mlse_lane PASS``; outline ratio 2.000; no cell and no
+  supply wire below M8 in the keep-out, 0 signal wire points in it;
+  utilisation 63.05% against the target of 65%.
+- ``make check-scan-lane`` on both final databases: 40 passed, 0 failed;
+  chains 0 to 6 hold 1,466 or 1,467 flops, chain 7 99, chains 8 to 39
+  1,096 each.
+
+Provenance
+----------
+
+- Synthesis: ``make synth-lane`` in an empty build folder at ``084bfa9``
+  writes a ``1_synth.v`` equal byte for byte to the one this run read.
+- The partition's views that the tree, routing and repair stages read
+  (``build/mlse_part/views``) equal byte for byte the four views that
+  ``views.tcl`` writes at ``084bfa9`` from the partition's final database.
+- Floorplan, scan swap, power grid and global placement are
+  lane-flow-6's: the scripts of ``b7956f9`` with the power grid of
+  ``7ecce36``; no later commit changes these scripts.
+  Placement read the partition's views of ``bfd85b1``
+  (``build/r17b/views_place``, written before ``b73bad1`` stopped driving
+  the views' inputs): their LEF equals the LEF of make's early-view rule,
+  and their three Liberty files differ.
+  A rebuild from the committed files therefore places the lane from other
+  timing views and does not give this layout exactly.

@@ -166,8 +166,12 @@ $(eval $(call lane_be_stage,eco_clean,$(LANE_DIR)/5_route_fix.odb,5_route_clean.
 # left below 2 ps
 $(eval $(call lane_be_stage,eco_hold,$(LANE_DIR)/5_route_clean.odb,5_route_hold.odb,$(LANE_ROUTE_THREADS)))
 
+# Delay buffers in front of the clock pins of port registers that arrive
+# early against the mean of all registers
+$(eval $(call lane_be_stage,eco_skew,$(LANE_DIR)/5_route_hold.odb,5_route_skew.odb,$(LANE_ROUTE_THREADS)))
+
 # Final checkpoint, netlist, DEF and parasitics
-$(eval $(call lane_be_stage,finish,$(LANE_DIR)/5_route_hold.odb,6_final.odb,$(THREADS)))
+$(eval $(call lane_be_stage,finish,$(LANE_DIR)/5_route_skew.odb,6_final.odb,$(THREADS)))
 
 # GDS
 # stream.py merges the partition's GDS as cell mlse_part into the lane's

@@ -4,7 +4,7 @@ source flow/scripts/common_pnr.tcl
 source flow/mlse_lane/config.tcl
 source flow/mlse_lane/lane.tcl
 pnr::begin mlse_lane
-lane::open_checkpoint 5_route_hold {SS FF}
+lane::open_checkpoint 5_route_skew {SS FF}
 
 # Checks on the finished level
 check_placement -verbose
