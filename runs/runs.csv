@@ -53,3 +53,7 @@ handoff-2,7856dd6,handoff,46.9,0.0,2.2,,,
 flat-timing-3,7856dd6,flat,46.9,0.0,2.2,,,
 lane-signoff-5,7856dd6,signoff,46.9,,2.7,,0,7850.0
 part-release-2,084bfa9,signoff-release,52.0,0.0,5.3,0,0,10056.5
+lane-fix-8,084bfa9,5_route_fix,105.1,0.0,-0.6,,0,
+lane-clean-8,084bfa9,5_route_clean,105.1,0.0,2.6,,0,
+lane-signoff-6,084bfa9,signoff,105.1,,2.6,,0,7482.8
+ci-dry-5,3124a73,ci,,,,,,
