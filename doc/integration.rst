@@ -109,8 +109,8 @@ Pins
 ----
 
 Signal pins, by edge and layer, from the final DEF (coordinates in um
-from the lane's origin; run ``lane-flow-7``, whose pins are those of
-``lane-flow-6``):
+from the lane's origin; run ``lane-flow-8``, whose pins stand where
+``lane-flow-6`` put them):
 
 ===================  =====  ===================  ====================  =====
 Interface            Edge   Layers               Span                  Pins
@@ -120,7 +120,7 @@ Interface            Edge   Layers               Span                  Pins
 ``rp_``              north  M3 (58), M5 (25)     x 116.973 to 121.077  83
 ``reg_clk``          north  M5                   x 115.500             1
 ``rst_n``            north  M5                   x 116.124             1
-``scan_``            south  M3 (21), M5 (60)     x 16.965 to 567.405   81
+``scan_``            south  M3 (22), M5 (59)     x 16.965 to 567.405   81
 ``clk``              south  M5                   x 347.340             1
 ===================  =====  ===================  ====================  =====
 
@@ -131,7 +131,7 @@ the top level's chains and ``scan_en`` under the hub.
 The supply pins ``VDD`` and ``VSS`` are the lane's whole M9 straps: 115 of
 each, 1.44 um wide and upright over the full height, ``VDD`` centred on
 x = 1.25, 6.25, ... 571.25 um and ``VSS`` on x = 3.75, 8.75, ... 573.75 um
-(final DEF of ``lane-flow-7``).
+(final DEF of ``lane-flow-8``).
 
 Power
 -----
@@ -238,11 +238,9 @@ Scan
   each; chain 7 the top level's on ``reg_clk``, 99 flops; chains ``8p+8``
   to ``8p+15`` are partition ``p``'s, 1,096 flops each (``make
   check-final-lane`` and ``make check-scan-lane`` on the final databases
-  of runs ``lane-flow-7`` and ``part-flow-5``).
-  In ``lane-flow-7`` the top level's chains follow placement alone; the
-  committed scan stage keeps each clock gate's flops together
-  (run ``lane-flow-8``), which a chip built from the committed flow
-  gets.
+  of runs ``lane-flow-8`` and ``part-flow-5``).
+  Within its band, each top-level chain keeps each clock gate's flops
+  together.
   No chain crosses clock domains.
 - Every flop is a scan flop with an inverting output (``SDFH``), so data
   inverts at each stage: a chain of odd length returns its input

@@ -70,7 +70,7 @@ The ECO's figures for lane-flow-6 are those of its incremental route.
 Repair rounds and finish
 ------------------------
 
-``eco_fix``, ``eco_clean``, ``eco_hold`` and ``finish`` on 8 threads, then
+``eco_fix``, ``eco_clean``, ``eco_hold``, ``eco_skew`` and ``finish`` on 8 threads, then
 the GDS rule's ``stream.py`` command, each as above, at ``084bfa9`` (the
 scripts of ``eco_clean.tcl`` ``a3a3e59``, ``eco_hold.tcl`` ``7856dd6``).
 
@@ -82,6 +82,7 @@ eco            +104.9 ps   +13.6 ps    -13.1 ps    28          0
 eco_fix        +105.1 ps   +21.7 ps    -0.6 ps     0           0
 eco_clean      +105.1 ps   +21.7 ps    +2.6 ps     0           0
 eco_hold       +105.1 ps   +21.7 ps    +2.6 ps     0           0
+eco_skew       +105.1 ps   +21.7 ps    +2.6 ps     --          0
 =============  ==========  ==========  ==========  ==========  ==========
 
 Figures are the flow's own, on each stage's extraction; slew pins are
@@ -92,6 +93,28 @@ counted with ``scan_en`` free.
 - eco_clean: 6 hold cells; the router left 0 violations (41 minutes).
 - eco_hold: no hold endpoint below 2 ps; the stage writes its input
   unchanged (2 minutes).
+- eco_skew (``6c0ddb4``, after the whole sign-off run lane-signoff-6
+  failed its port skew on one register): one ``BUFx2_ASAP7_75t_R`` in
+  front of the clock pin of each of the two port registers beyond 55 ps
+  of the mean clk arrival; 2 nets lose their wires; the router left 0
+  violations (25 minutes in its first pass, 31 minutes in all).
+  Setup and hold do not change (SS +105.1 ps, FF hold +2.6 ps).
+
+  ===================================  ====================  ====================
+  register                             before (SS, TT, FF)   after routing
+  ===================================  ====================  ====================
+  ``u_out_delay.onu_line[100][1]``     -79.5, -67.9, -60.9   -53.7, -50.1, -47.8
+  ``dec_burst_end``                    -61.4, -54.5, -50.4   -36.3, -37.2, -37.7
+  ===================================  ====================  ====================
+
+  Offsets in ps from the mean arrival of all 10,265 clk flops (558.4,
+  423.7 and 348.0 ps); the limit is 62.5 ps.
+  Three earlier starts of the stage stopped: a target of 40 ps took 73
+  registers, the decision port's among them, which lie within the limit
+  (stopped by hand); an extraction in the session before the route left
+  the router with 1.6 million violations and broken nets in its first
+  pass (the stage failed); a hold floor of 10 ps stopped it at
+  ``dec_burst_end``'s inputs (8.9 ps).
 - finish: 0 signal wire points in the keep-out; 10 minutes.
 - GDS: ``check_slvt.py`` on the final netlist and GDS: 47,965 instances
   (RVT 33,202, LVT 14,756, SLVT 0, other 7), 193 GDS cells, 0 shapes on

@@ -57,3 +57,8 @@ lane-fix-8,084bfa9,5_route_fix,105.1,0.0,-0.6,,0,
 lane-clean-8,084bfa9,5_route_clean,105.1,0.0,2.6,,0,
 lane-signoff-6,084bfa9,signoff,105.1,,2.6,,0,7482.8
 ci-dry-5,3124a73,ci,,,,,,
+release-1,084bfa9,release,,,,,,
+lane-skew-8,6c0ddb4,5_route_skew,105.1,0.0,2.6,,0,
+lane-signoff-7,6c0ddb4,signoff-release,,,,,,
+flat-timing-4,6c0ddb4,flat,,,-11.0,,,
+handoff-3,6c0ddb4,handoff,,,-2.4,,,

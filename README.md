@@ -19,17 +19,23 @@ The top level `mlse_lane` takes words with gaps inside a burst (design
 review R17): a burst runs from `smp_burst_start` to `smp_burst_end`,
 windows and decisions advance on valid words only, and `dec_valid`
 repeats the input's valid pattern 122 cycles later.
-Its current layout is `lane-flow-7` (commits `fb3d53d` to `a3a3e59`): the
-placement, clock tree and route of `lane-flow-6`, then an ECO that routes
-the whole design again after its repair, a second repair round on the
-ECO's own extraction, and a clean-up of the second round's router
-markers.
-The router leaves 0 markers (325 in `lane-flow-6`); the last hold miss
-(-1.1 ps at FF on a scan hop into `rst$_DFF_P_`) is closed by swapping
-its launch flop to the RVT twin, which changes no wire (`eco_hold`).
-The top level's whole sign-off run `lane-signoff-5` (commit `7856dd6`)
-ends with SIGNOFF PASS, 29 checks, with `signoff/pending` empty.
-Both levels are signed off.
+Its signed-off layout is `lane-flow-7`: the whole sign-off run
+`lane-signoff-5` (commit `7856dd6`) ends with SIGNOFF PASS, 29 checks,
+flat timing of both levels is met in both modes at every corner
+(`flat-timing-3`), and its hand-off views are `handoff-2`.
+The committed flow no longer builds that layout exactly: the scan chains
+of each band now keep each clock gate's flops together (`4770729`), and
+the stage `eco_skew` (`6c0ddb4`) delays port registers that the tree
+leaves more than 55 ps early.
+Its build `lane-flow-8` (47,958 placed cells against 53,106, setup
++105.1 ps at SS) failed its whole sign-off run `lane-signoff-6` on one
+port register (79.5 ps of port skew at SS); after `eco_skew`, the run
+`lane-signoff-7` had passed every check that had ended when the machine
+was shut down during its DRC, and it has no verdict.
+Flat timing of that layout misses hold at FF by 11.0 ps on the top
+level's input paths (`flat-timing-4`).
+The build folder of every run up to 2026-12-21 was lost with that
+machine; both levels are being rebuilt from the committed files.
 
 ## Targets and results
 
@@ -64,31 +70,42 @@ layout of `lane-flow-7`.
 
 Runs are recorded in `runs/runs.csv` with the commit of each; a record
 of each run that decided something is in `runs/`.
-The latest sign-off figures are in `runs/signoff.csv`.
+The latest recorded sign-off figures are in `runs/signoff.csv`: the
+partition's from `part-signoff-6`, the top level's from `lane-signoff-6`
+(the `lane-flow-8` layout, which failed on port skew).
 Memory timing and power rest on typical-only views with a 10% derate, so
 those figures are estimates.
 
 ## Open items
 
-- `signoff run --release` has not run on the top level. On the
-  partition (`part-release-1`, `--out build/signoff_release`) it was
-  stopped by hand after its gate-level check, for memory beside the top
-  level's run; every check up to that point passed.
-- The committed flow differs from the build of `lane-flow-7` in two
-  stages, and a rebuild from the committed files has not run:
-  - the scan chains are now ordered by clock gate within each band
-    (`4770729`). On `lane-flow-6`'s placement this cut the tree stage's
-    hold buffers from 12,497 to 7,094 and gave +104.9 ps of SS setup
-    after the ECO (`lane-flow-8`); that run was stopped in its second
-    repair round for the session's time.
-  - `eco_hold`'s buffer path (one delay buffer in front of each hold
-    endpoint below 2 ps) failed its placement check on its first run (a
-    naming fault, fixed in `f605eac`) and has not run since; its RVT
-    swap path made the signed-off layout.
-- Each repair round's route moves hold by a few ps: the ECO's whole
-  route turned +12 ps of margin into -9.6 ps at FF, since the clock
-  nets were routed again too. Keeping the clock wires in that route is
-  the next step; it has not run.
+- The committed flow's top level is not signed off: its build
+  `lane-flow-8` failed `lane-signoff-6` on port skew, the run after the
+  fix (`lane-signoff-7`) has no verdict, and flat timing of that layout
+  misses hold at FF by 11.0 ps on the top level's input paths
+  (`flat-timing-4`; hand-off flat timing `handoff-3`, -2.4 ps).
+  The flat SDC counts input budgets from the register nearest the mean
+  of all flat registers, the partitions' included, which arrive earlier
+  than the top level's; the top level's hold repair does not read that
+  reference yet.
+- `make signoff`, the release run from a clean checkout, has not
+  completed. Run `release-1` (a clean clone of `084bfa9`) rebuilt the
+  partition byte for byte up to its placement; its clock tree database
+  differs from the signed-off one in the places of three hold buffers,
+  with every report of the stage equal; its route was killed by the
+  kernel's out-of-memory killer while paused beside the top level's
+  sign-off, and the run was stopped. Its steps take about 11 hours one
+  after another, more than a session's working window of six.
+- The build folder with every database, report and hand-off view up to
+  2026-12-21 was lost with the machine; the figures in the table stand
+  in the run records and in `runs/signoff.csv`.
+- Each repair round's route moves hold by several ps: the ECO repairs
+  hold with a margin of 12 ps on the route stage's wires, and after its
+  whole route FF hold reads -13.1 ps in `lane-flow-8` (-9.6 ps in
+  `lane-flow-7`), since the clock nets are routed again too. Keeping the
+  clock wires in that route is the next step; it has not run.
+- `eco_hold`'s buffer path (one delay buffer in front of each hold
+  endpoint below 2 ps) has not run since its naming fault was fixed
+  (`f605eac`); in `lane-flow-8` no endpoint was below 2 ps.
 - The spine repeater chains for the target broadcast exist in the
   placement script behind `LANE_SPINE_REPEATERS` and are off; the ECO
   repairs slew on the routed top instead.
@@ -97,8 +114,10 @@ those figures are estimates.
   interface.
 - Mutants that survive are explained by analysis in the verification
   document; lane mutants 18 and 96 (earlier 97) are equivalent at the
-  ports, and no test catches them.
-- `make signoff` (the release run from a clean checkout) has not run.
+  ports, and no test catches them. The top level's control mutants are
+  caught at exactly the bar (70%, 14 of 20).
+- The DRC figure rests on the 337 of 1,682 windows that sign-off draws;
+  the flow's router reports 0 markers on the whole die.
 
 ## Using the repository
 
