@@ -116,7 +116,10 @@ png-lane: $(LANE_DIR)/reports/layout.png
 # LANE_BE_VIEWS names another folder of finished views for experiments.
 LANE_FINAL_VIEWS := $(BUILD)/mlse_part/views
 LANE_BE_VIEWS ?= $(LANE_FINAL_VIEWS)
-LANE_BE_VIEW_FILES := $(addprefix $(LANE_BE_VIEWS)/,$(LANE_VIEW_NAMES))
+# The partition's register count and mean clock arrival at each corner
+# give flat timing's port reference (lane::flat_input_hold).
+LANE_BE_CLOCK_NAMES := $(foreach corner,SS TT FF,mlse_part_clock_$(corner).txt)
+LANE_BE_VIEW_FILES := $(addprefix $(LANE_BE_VIEWS)/,$(LANE_VIEW_NAMES) $(LANE_BE_CLOCK_NAMES))
 LANE_BE_SHARED := flow/scripts/common_pnr.tcl $(LANE_FLOW)/config.tcl $(LANE_FLOW)/lane.tcl \
                   $(LANE_FLOW)/legalise.tcl $(PLATFORM)/platform.tcl flow/sdc/mlse_lane.sdc \
                   $(LANE_BE_VIEW_FILES)

@@ -149,7 +149,8 @@ final-part: $(PART_DIR)/6_final.gds
 # the content of every view (lane_pnr.mk).
 PART_VIEWS := $(PART_DIR)/views
 PART_VIEW_FILES := $(PART_VIEWS)/mlse_part.lef \
-                   $(foreach corner,SS TT FF,$(PART_VIEWS)/mlse_part_$(corner).lib)
+                   $(foreach corner,SS TT FF,$(PART_VIEWS)/mlse_part_$(corner).lib \
+                     $(PART_VIEWS)/mlse_part_clock_$(corner).txt)
 PART_VIEW_INPUTS := $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.spef $(PART_FLOW)/views.tcl \
                     flow/sdc/mlse_part_views.sdc $(PART_SHARED)
 $(eval $(call stamp_rule,$(PART_DIR)/stamps/views.md5,$(PART_VIEW_INPUTS)))
@@ -164,6 +165,11 @@ $(PART_VIEWS)/mlse_part_%.lib: $(PART_DIR)/stamps/views.md5 $(PART_DIR)/6_final.
 	@echo "mlse_part: views -> $@"
 	@set -o pipefail; VIEW=$* flock $(PART_DIR)/stage.lock $(PART_RUN) $(PART_FLOW)/views.tcl 2>&1 \
 	  | tee $(PART_DIR)/logs/views_$*.log | { grep -E '^\[mlse_part|ERROR|Error' || true; }
+
+# Each timing view's session also writes its corner's register count and
+# mean clock arrival, which the top level's repair stages read.
+$(PART_VIEWS)/mlse_part_clock_%.txt: $(PART_VIEWS)/mlse_part_%.lib
+	@test -s $@ || { echo "mlse_part: $@ is missing: remove $< and make views-part"; exit 1; }
 
 views-part: $(PART_VIEW_FILES)
 

@@ -356,6 +356,7 @@ proc balance_partition_clocks {cell tolerance rounds} {
 }
 
 balance_partition_clocks $part_delay_cell $part_delay_tolerance $part_delay_rounds
+lane::flat_input_hold
 pnr::report_corner_timing [pnr::report_path cts_pre_repair_timing.txt] {SS FF} 5
 
 # Repair setup, then hold

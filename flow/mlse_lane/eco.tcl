@@ -37,6 +37,7 @@ proc read_parasitics {} {
   }
 }
 read_parasitics
+lane::flat_input_hold
 pnr::report_corner_timing [pnr::report_path eco_pre_timing.txt] {SS FF} 5
 
 # Electrical limits with scan_en free

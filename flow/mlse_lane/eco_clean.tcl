@@ -50,6 +50,7 @@ proc read_parasitics {} {
   }
 }
 read_parasitics
+lane::flat_input_hold
 
 set worst_hold Inf
 foreach corner {SS FF} {

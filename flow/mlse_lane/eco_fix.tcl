@@ -48,6 +48,7 @@ proc read_parasitics {} {
   }
 }
 read_parasitics
+lane::flat_input_hold
 
 # Slew misses with scan_en free, as sign-off checks the enable's tree.
 proc slew_misses {} {

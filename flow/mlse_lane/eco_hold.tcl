@@ -41,6 +41,7 @@ proc read_parasitics {} {
   }
 }
 read_parasitics
+lane::flat_input_hold
 pnr::report_corner_timing [pnr::report_path eco_hold_pre_timing.txt] {SS FF} 5
 
 # Endpoints below the threshold, at SS and FF

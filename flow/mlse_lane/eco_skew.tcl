@@ -68,6 +68,7 @@ proc read_parasitics {spef corners} {
   pnr::say "parasitics from $spef"
 }
 read_parasitics $spef $corners
+lane::flat_input_hold
 set clock_report::session_corners $corners
 
 # Mean arrival of all flops of the clock at each corner, in ps

@@ -654,3 +654,85 @@ proc lane::report_path_classes {file} {
     sta::redirect_file_end
   }
 }
+
+# Input hold against flat timing's reference
+# Port budgets count from the register nearest the mean clock arrival at
+# the registers. The lane's own sessions see each partition as a block and
+# take the mean of the top level's registers alone. Flat timing takes the
+# partitions' registers too, which arrive earlier: its reference at FF
+# stood 43 ps before the top level's mean (flat-timing-4), and input hold
+# there missed by 11.0 ps where the top level's sign-off passed.
+# The repair stages therefore time each clk input's hold from flat
+# timing's reference: the minimum input delay becomes minus the shift of
+# that reference from the SDC's, the largest of the loaded corners. The
+# mean takes each partition's registers at its clk pin's arrival plus the
+# partition's own mean latency from its views. Setup and the outputs
+# keep the SDC's reference.
+proc lane::flat_input_hold {} {
+  set keys [array names ::clock_arrival::chosen clk,*]
+  if {[llength $keys] != 1} {
+    pnr::fail "the SDC chose [llength $keys] clk references, not one"
+  }
+  set reference $::clock_arrival::chosen([lindex $keys 0])
+  set reference_name [get_full_name $reference]
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $latencies clk]} {
+    pnr::fail "no clk latencies at the top level's registers"
+  }
+  set tops [dict create]
+  dict for {pin corners} [dict get $latencies clk] {
+    dict set tops [get_full_name $pin] $corners
+  }
+  if {![dict exists $tops $reference_name]} {
+    pnr::fail "the clk reference $reference_name is no register of the top level"
+  }
+  set shift 0.0
+  dict for {corner reference_time} [dict get $tops $reference_name] {
+    lassign [lane::part_clock [string toupper $corner]] part_count part_mean
+    set sum 0.0
+    dict for {name corners} $tops {
+      set sum [expr {$sum + [dict get $corners $corner]}]
+    }
+    foreach inst [lane::partitions] {
+      set pin [get_pins [$inst getName]/clk]
+      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {![dict exists $arrivals clk $corner]} {
+        pnr::fail "no clk arrival at [$inst getName]/clk at $corner"
+      }
+      set sum [expr {$sum + $part_count * ([dict get $arrivals clk $corner] + $part_mean)}]
+    }
+    set count [expr {[dict size $tops] + 4 * $part_count}]
+    set flat_mean [expr {$sum / $count}]
+    set corner_shift [expr {($reference_time - $flat_mean) * 1e12}]
+    pnr::say [format "flat clk reference at %s: mean of %d registers %.1f ps, SDC reference %.1f ps, shift %.1f ps" \
+      $corner $count [expr {$flat_mean * 1e12}] [expr {$reference_time * 1e12}] $corner_shift]
+    set shift [expr {max($shift, $corner_shift)}]
+  }
+  # The clk inputs, as the SDC groups them: samples, scan_en and every
+  # scan input but the register chain's.
+  set ports [get_ports smp_*]
+  foreach port [concat [get_ports scan_en] [get_ports scan_in*]] {
+    if {[get_name $port] ne "scan_in\[7\]"} {
+      lappend ports $port
+    }
+  }
+  set_input_delay -clock clk -reference_pin $reference -min [expr {-$shift}] $ports
+  pnr::say [format "minimum input delay of %d clk inputs: %.1f ps from %s" \
+    [llength $ports] [expr {-$shift}] $reference_name]
+}
+
+# The partition's register count and mean clk latency in seconds at one
+# corner, from its views.
+proc lane::part_clock {corner} {
+  set file [file join $::part_views mlse_part_clock_$corner.txt]
+  if {![file readable $file]} {
+    pnr::fail "partition clock file $file is missing"
+  }
+  set stream [open $file r]
+  set text [read $stream]
+  close $stream
+  if {![regexp {clock clk registers (\d+) mean_ps ([-0-9.]+)} $text -> count mean]} {
+    pnr::fail "no clk line in $file"
+  }
+  return [list $count [expr {$mean * 1e-12}]]
+}

@@ -30,6 +30,7 @@ foreach {layer adjustment} {M2 0.50 M3 0.40 M4 0.20 M5 0.20 M6 0.20 M7 0.30} {
 # tree; with the platform's default FF hold read 24 ps worse.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+lane::flat_input_hold
 pnr::report_corner_timing [pnr::report_path route_pre_repair_timing.txt] {SS FF} 5
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100

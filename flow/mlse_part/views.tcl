@@ -116,6 +116,24 @@ proc views::replace_constraints {file derated} {
   return $replaced
 }
 
+# Clock arrival at the registers
+# Flat timing counts the lane's port budgets from the register nearest
+# the mean clock arrival of all the lane's registers, the partitions'
+# included, while the top level's own sessions see each partition as a
+# block. The top level reads the register count and the mean latency
+# from the partition's clk pin here, to find flat timing's reference
+# (lane::flat_input_hold).
+set clock_file [file join $views_dir ${top}_clock_$view.txt]
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+if {[dict size $clock_means] != 1} {
+  pnr::fail "no mean clk arrival at the registers"
+}
+set stream [open $clock_file w]
+puts $stream [format "clock %s registers %d mean_ps %.2f" $clock_name [dict size $clock_pins] \
+  [expr {[lindex $clock_means 1] * 1e12}]]
+close $stream
+pnr::say "wrote $clock_file: [dict size $clock_pins] registers, mean [format %.1f [expr {[lindex $clock_means 1] * 1e12}]] ps"
+
 set lib_file [file join $views_dir ${top}_$view.lib]
 write_timing_model -library_name ${top}_$view -cell_name $top $lib_file
 set_clock_uncertainty 0 [all_clocks]
