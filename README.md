@@ -85,8 +85,10 @@ those figures are estimates.
   (`flat-timing-4`; hand-off flat timing `handoff-3`, -2.4 ps).
   The flat SDC counts input budgets from the register nearest the mean
   of all flat registers, the partitions' included, which arrive earlier
-  than the top level's; the top level's hold repair does not read that
-  reference yet.
+  than the top level's. Since `190341d` the top level's repair stages
+  time clk input hold from that flat reference (`lane::flat_input_hold`,
+  with the partition's register count and mean clock latency from its
+  views); no layout built with it has been signed off yet.
 - `make signoff`, the release run from a clean checkout, has not
   completed. Run `release-1` (a clean clone of `084bfa9`) rebuilt the
   partition byte for byte up to its placement; its clock tree database
