@@ -1,10 +1,13 @@
 part-flow-6: partition rebuilt from the committed files on a new machine
 ========================================================================
 
-``make final-part views-part`` at ``3853a29`` with the views script of
-``190341d`` (it also writes each corner's register count and mean clk
-latency), on an empty build folder, at make's thread counts (4; 8 for
-the route stage).
+``make final-part views-part`` on an empty build folder, at make's
+thread counts (4; 8 for the route stage).
+make started at ``6c0ddb4``; the commits ``3853a29`` and ``190341d``
+followed while synthesis ran, and only ``190341d`` changes an input of
+the partition, its views script (each corner's register count and mean
+clk latency), which ran after that commit.
+The run is thus that of ``190341d``.
 The build folder of every earlier run was lost with the machine it was
 on.
 The run took 2 hours 17 minutes (09:47 to 12:04 on 2026-12-21).

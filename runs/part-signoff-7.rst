@@ -2,8 +2,8 @@ part-signoff-7: release bars on the rebuilt partition
 =====================================================
 
 ``make signoff-part SIGNOFF_JOBS=4 SIGNOFF_ARGS=--release``, that is
-``signoff run signoff/mlse_part.toml -j 4 --release``, at ``3853a29``
-with the flow change of ``190341d`` in the work tree, on the final
+``signoff run signoff/mlse_part.toml -j 4 --release``, at ``190341d``
+with records edited in the work tree, on the final
 databases of part-flow-6 (the partition rebuilt from the committed files
 on a new machine).
 The top level's clock tree and route used up to 10 of the machine's 15

@@ -62,5 +62,5 @@ lane-skew-8,6c0ddb4,5_route_skew,105.1,0.0,2.6,,0,
 lane-signoff-7,6c0ddb4,signoff-release,,,,,,
 flat-timing-4,6c0ddb4,flat,,,-11.0,,,
 handoff-3,6c0ddb4,handoff,,,-2.4,,,
-part-flow-6,3853a29,6_final,52.0,0.0,5.3,0,0,
-part-signoff-7,3853a29,signoff-release,52.0,0.0,5.3,,0,10056.5
+part-flow-6,190341d,6_final,52.0,0.0,5.3,0,0,
+part-signoff-7,190341d,signoff-release,52.0,0.0,5.3,,0,10056.5
