@@ -10,8 +10,8 @@ the Oroblanco-MLSE interface.
 
 Figures name the run that measured them (the table of runs and the run
 records in ``runs/``).
-The release run (``make signoff`` from a clean checkout) has not run;
-each figure is that of the current build, with its run.
+The release run (``make signoff`` from a clean checkout) has not
+completed; each figure is that of the signed-off build, with its run.
 
 Hand-off views
 --------------
@@ -109,8 +109,8 @@ Pins
 ----
 
 Signal pins, by edge and layer, from the final DEF (coordinates in um
-from the lane's origin; run ``lane-flow-8``, whose pins stand where
-``lane-flow-6`` put them):
+from the lane's origin; run ``lane-flow-7``, whose pins are those of
+``lane-flow-6``):
 
 ===================  =====  ===================  ====================  =====
 Interface            Edge   Layers               Span                  Pins
@@ -120,7 +120,7 @@ Interface            Edge   Layers               Span                  Pins
 ``rp_``              north  M3 (58), M5 (25)     x 116.973 to 121.077  83
 ``reg_clk``          north  M5                   x 115.500             1
 ``rst_n``            north  M5                   x 116.124             1
-``scan_``            south  M3 (22), M5 (59)     x 16.965 to 567.405   81
+``scan_``            south  M3 (21), M5 (60)     x 16.965 to 567.405   81
 ``clk``              south  M5                   x 347.340             1
 ===================  =====  ===================  ====================  =====
 
@@ -131,7 +131,7 @@ the top level's chains and ``scan_en`` under the hub.
 The supply pins ``VDD`` and ``VSS`` are the lane's whole M9 straps: 115 of
 each, 1.44 um wide and upright over the full height, ``VDD`` centred on
 x = 1.25, 6.25, ... 571.25 um and ``VSS`` on x = 3.75, 8.75, ... 573.75 um
-(final DEF of ``lane-flow-8``).
+(final DEF of ``lane-flow-7``).
 
 Power
 -----
@@ -238,9 +238,11 @@ Scan
   each; chain 7 the top level's on ``reg_clk``, 99 flops; chains ``8p+8``
   to ``8p+15`` are partition ``p``'s, 1,096 flops each (``make
   check-final-lane`` and ``make check-scan-lane`` on the final databases
-  of runs ``lane-flow-8`` and ``part-flow-5``).
-  Within its band, each top-level chain keeps each clock gate's flops
-  together.
+  of runs ``lane-flow-7`` and ``part-flow-5``).
+  In ``lane-flow-7`` the top level's chains follow placement alone; the
+  committed scan stage keeps each clock gate's flops together
+  (run ``lane-flow-8``), which a chip built from the committed flow
+  gets.
   No chain crosses clock domains.
 - Every flop is a scan flop with an inverting output (``SDFH``), so data
   inverts at each stage: a chain of odd length returns its input
@@ -345,19 +347,33 @@ sign-off takes as black boxes with their LEF pins.
 Open items
 ----------
 
-The top level is signed off (run ``lane-signoff-5``: SIGNOFF PASS).
+The top level is signed off on the layout of lane-flow-7 (run
+``lane-signoff-5``: SIGNOFF PASS; flat timing met, run
+``flat-timing-3``), and the views of run ``handoff-2`` are that layout's.
+These notes give that layout's figures.
 Open:
 
-- ``signoff run --release`` has not run on the top level, and was
-  stopped on the partition;
-- the hand-off views of run ``handoff-2`` come from lane-flow-7, whose
-  scan chains follow placement alone; the committed flow orders them by
-  clock gate (run ``lane-flow-8``, not signed off), which moves the
-  ``scan_`` pins and chain lengths of a rebuilt lane;
-- the memories' typical-only views (below).
+- the committed flow no longer builds that layout: it orders the top
+  level's scan chains by clock gate and delays early port registers
+  (``eco_skew``). Its first build (lane-flow-8) failed sign-off on one
+  port register's skew, the run after the fix has no verdict, and flat
+  timing of it missed input hold at FF by 11.0 ps (run
+  ``flat-timing-4``). A lane rebuilt from the committed flow moves the
+  ``scan_`` pins' layers and the chain lengths, and has not been signed
+  off;
+- port budgets count from the register nearest the mean clock arrival
+  of the lane's own registers, each partition being a block, as the
+  hand-off SDC names it; flat timing's reference is the mean of all
+  registers, the partitions' included, which stood 43 ps earlier at FF
+  in lane-flow-8. Since ``190341d`` the top level's repair stages time
+  input hold from the flat reference too;
+- ``signoff run --release`` has not run on the top level;
+- ``make signoff``, the release run from a clean checkout, has not
+  completed;
+- the memories' typical-only views (above).
 
-The partition is signed off (run ``part-signoff-6``: SIGNOFF PASS).
-``make signoff``, the release run from a clean checkout, has not run.
+The partition is signed off with the release bars on a rebuild from the
+committed files (run ``part-signoff-7``: SIGNOFF PASS, ``--release``).
 
 Platform without SLVT
 ---------------------
