@@ -10,10 +10,11 @@ An LMS unit refines each ONU's kernel from decision-directed errors.
 
 ![mlse_lane after routing](doc/images/mlse_lane_route.png)
 
-The partition `mlse_part` is signed off: its whole sign-off run on the
-current design list (`part-signoff-6`, commit `7676304`) ends with
-SIGNOFF PASS, 27 checks, and its pending list is empty.
-Its RTL bytes have not changed since `part-signoff-5`.
+The partition `mlse_part` is signed off: rebuilt from the committed files
+on a new machine (`part-flow-6`, commit `190341d`), its whole sign-off
+run with the release bars (`part-signoff-7`) ends with SIGNOFF PASS, 28
+checks, with `signoff/pending` empty, and every figure equal to the
+earlier build's (`part-signoff-6`, `part-release-2`).
 
 The top level `mlse_lane` takes words with gaps inside a burst (design
 review R17): a burst runs from `smp_burst_start` to `smp_burst_end`,
@@ -39,8 +40,8 @@ machine; both levels are being rebuilt from the committed files.
 
 ## Targets and results
 
-The partition's figures come from its whole sign-off run `part-signoff-6`
-(commit `7676304`).
+The partition's figures come from its whole sign-off run `part-signoff-7`
+(commit `190341d`, release bars).
 The top level's bench figures come from the function runs of the gap
 RTL (CI dry run `ci-dry-4`, commit `16452cb`); its layout figures from
 its whole sign-off run `lane-signoff-5` (commit `7856dd6`) on the
@@ -52,9 +53,9 @@ layout of `lane-flow-7`.
 | Decisions a valid word, at the line rate with gaps | 64 | 64.00 | bench `gaps_line_rate` |
 | Burst switch | at most 12 cycles | 10, with gaps in the switch's cycles | bench `workload`, `gaps_edges`, `BSW.MAX` |
 | Output latency | constant | 122 cycles on every word, gaps included | every bench run |
-| Partition setup and hold, every mode and corner | slack at least 0 | setup +52.0 ps, hold +5.3 ps (FF), output hold +59.6 ps | run `part-signoff-6` |
-| Partition clocks, electrical, DRC, LVS, equivalence, gate-level runs | clean | clean | run `part-signoff-6` |
-| Partition static IR drop | 0.5% | VDD 0.252% (1.76 mV), VSS 0.239% at 58.64 mW | run `part-signoff-6` |
+| Partition setup and hold, every mode and corner | slack at least 0 | setup +52.0 ps, hold +5.3 ps (FF), output hold +59.6 ps | run `part-signoff-7` |
+| Partition clocks, electrical, DRC, LVS, equivalence, gate-level runs | clean | clean | run `part-signoff-7` |
+| Partition static IR drop | 0.5% | VDD 0.252% (1.76 mV), VSS 0.239% at 58.64 mW | run `part-signoff-7` |
 | Top-level routing | clean | 0 router markers after the ECO's whole route, the second round and the clean-up (325 in `lane-flow-6`) | run `lane-flow-7` |
 | Top-level setup and hold, every mode and corner | slack at least 0 | setup +46.9 ps (func, SS); hold +2.7 ps (FF), +11.0 ps (TT), +9.6 ps (SS) | run `lane-signoff-5` |
 | Top-level clocks | port skew at most 62.5 ps, clock slew at most 60 ps | port skew 51.1 ps, clock slew 38.8 ps; 16 of 16 | run `lane-signoff-5` |
