@@ -64,3 +64,4 @@ flat-timing-4,6c0ddb4,flat,,,-11.0,,,
 handoff-3,6c0ddb4,handoff,,,-2.4,,,
 part-flow-6,190341d,6_final,52.0,0.0,5.3,0,0,
 part-signoff-7,190341d,signoff-release,52.0,0.0,5.3,,0,10056.5
+ci-dry-6,634e98a,ci,,,,,,
