@@ -65,3 +65,7 @@ handoff-3,6c0ddb4,handoff,,,-2.4,,,
 part-flow-6,190341d,6_final,52.0,0.0,5.3,0,0,
 part-signoff-7,190341d,signoff-release,52.0,0.0,5.3,,0,10056.5
 ci-dry-6,634e98a,ci,,,,,,
+lane-cts-9,190341d,4_cts,27.2,0.0,12.3,,,
+lane-route-9,190341d,5_route,20.8,0.0,-20.0,0,0,
+lane-eco-9,190341d,5_route_eco,32.4,0.0,-0.6,,0,
+lane-fix-9,190341d,5_route_fix,26.7,0.0,4.4,,1183,
