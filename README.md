@@ -36,7 +36,12 @@ was shut down during its DRC, and it has no verdict.
 Flat timing of that layout misses hold at FF by 11.0 ps on the top
 level's input paths (`flat-timing-4`).
 The build folder of every run up to 2026-12-21 was lost with that
-machine; both levels are being rebuilt from the committed files.
+machine.
+On the new machine the partition is rebuilt and signed off
+(`part-flow-6`, `part-signoff-7`), and the top level's rebuild
+`lane-flow-9` (commit `190341d`) ran through its second repair round
+(SS setup +26.7 ps, FF hold +4.4 ps, 1,183 router markers); its clean-up
+round, finish and sign-off have not run.
 
 ## Targets and results
 
@@ -84,6 +89,8 @@ those figures are estimates.
   fix (`lane-signoff-7`) has no verdict, and flat timing of that layout
   misses hold at FF by 11.0 ps on the top level's input paths
   (`flat-timing-4`; hand-off flat timing `handoff-3`, -2.4 ps).
+  Its rebuild `lane-flow-9` stopped in the clean-up round at the end of
+  a session; make resumes it at `eco_clean`.
   The flat SDC counts input budgets from the register nearest the mean
   of all flat registers, the partitions' included, which arrive earlier
   than the top level's. Since `190341d` the top level's repair stages
