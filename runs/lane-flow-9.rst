@@ -65,7 +65,10 @@ State at the end of the session
   again; its router left 1,183 violations (0 in lane-flow-8).
 - ``eco_clean`` started at 14:51: hold 4.4 ps against its margin of
   5 ps and the 1,183 markers; 15,608 nets near them lost their wires and
-  are routed again. The session ended while it ran; the stages after it
+  are routed again. Its detailed route stopped once on a pin without
+  access point (``u_wdist.history[0][640]``'s ``SI``, net ``_10211_``),
+  and the stage routed that net again from the router's first pass.
+  The session ended while it ran; the stages after it
   (``eco_hold``, ``eco_skew``, ``finish``, GDS) and the sign-off run have
   not run on this build.
 - The build folder keeps every stage's database up to
