@@ -15,6 +15,17 @@
 # again with the whole routed design around them; so does every signal
 # net whose wire passes through that square. The stage does nothing
 # when the second round left no hold miss and no marker.
+#
+# Past a few hundred markers that local clean-up does not converge: in
+# lane-flow-9 the second round left 1,183 markers along the spine, and
+# routing 15,608 nets near them again stopped twice on pins without
+# access point (DRT-1231, on nets whose wires the router kept and then
+# tore up) and ended at 1,283. Every such run keeps wires that the
+# router may tear up; the route stage, which keeps none, never stopped so.
+# Above the threshold every signal net therefore loses its wires and its
+# guides, and is routed again from a new global route, as in the route
+# stage. Clock nets keep their wires, so that the tree's latencies, and
+# with them hold and port skew, stay those that the repairs were made on.
 
 # Hold margin as in the second round (flow/mlse_lane/eco_fix.tcl).
 set hold_margin 5
@@ -23,6 +34,10 @@ set hold_margin 5
 # routed again: about twelve placement sites each way, so that the router
 # can move the neighbours that hem a marker in.
 set margin_um 3.0
+
+# Markers above which every signal net is routed again (see above):
+# lane-flow-7's 25 markers cleaned up locally, lane-flow-9's 1,183 did not.
+set whole_threshold 100
 
 source flow/scripts/common_pnr.tcl
 source flow/mlse_lane/config.tcl
@@ -199,9 +214,51 @@ proc changed_nets {places_before} {
   return $names
 }
 
+# Local clean-up: the nets of changed cells and those near the markers
+# lose their wires and are routed within the kept design.
+proc route_near_markers {names fix_report margin_um} {
+  if {[pnr::count_router_violations $fix_report] > 0} {
+    set names [concat $names [nets_near_markers [read_markers $fix_report] $margin_um]]
+  }
+  set cleared 0
+  foreach name [lsort -unique $names] {
+    set net [[pnr::block] findNet $name]
+    if {$net != "NULL" && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  pnr::say "$cleared nets lose their wires"
+  global_route -end_incremental
+}
+
+# Whole route: every signal net loses its wires and guides, and a new
+# global route gives the detailed router guides for all of them, as in
+# the route stage. Clock nets keep both.
+proc route_whole {} {
+  set cleared 0
+  foreach net [[pnr::block] getNets] {
+    if {[$net getSigType] != "SIGNAL"} {
+      continue
+    }
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    $net clearGuides
+  }
+  pnr::say "$cleared signal nets lose their wires: whole route"
+  # Without -allow_congestion the router stops the stage on overflow.
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file [pnr::report_path eco_clean_congestion.rpt]
+}
+
+set whole [expr {$markers > $whole_threshold}]
 remove_fillers
 read_parasitics
-global_route -start_incremental
+if {!$whole} {
+  global_route -start_incremental
+}
 set names {}
 if {$worst_hold < 0.0} {
   set places_before [inst_places]
@@ -233,19 +290,11 @@ if {$worst_hold < 0.0} {
   set names [changed_nets $places_before]
   pnr::say "[llength $added] hold cells added"
 }
-if {$markers > 0} {
-  set names [concat $names [nets_near_markers [read_markers $fix_report] $margin_um]]
+if {$whole} {
+  route_whole
+} else {
+  route_near_markers $names $fix_report $margin_um
 }
-set cleared 0
-foreach name [lsort -unique $names] {
-  set net [[pnr::block] findNet $name]
-  if {$net != "NULL" && [$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-pnr::say "$cleared nets lose their wires"
-global_route -end_incremental
 
 # Twenty passes; should the router stop on a pin without access point
 # (DRT-1231), that pin's net loses its wires and the router runs again,
