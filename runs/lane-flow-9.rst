@@ -58,6 +58,46 @@ Durations
 Placement 29 minutes (10:18 to 10:47), clock tree 8 minutes, route 55
 minutes on 10 threads, eco 45 minutes, eco_fix 43 minutes.
 
+Second round and local clean-up
+-------------------------------
+
+- ``eco_fix`` added 72 cells (63 slew repeaters on the spine's target
+  nets, which joined their fences, and hold cells) and routed 83 changed
+  nets again. Its detailed route stopped twice on pins without access
+  point (DRT-1231: ``u_wdist.beat_data[779]/SE``,
+  ``u_wdist.g_link[1].buf_q[0][294]/SE``); after the second restart its
+  first pass read 2,828 violations, and it ended at 1,183 through twenty
+  passes (0 in lane-flow-8, which did not stop). 1,029 of the markers lie
+  below y = 100 um, in the spine's band; most of them are on M2 (384 shorts, 267
+  end-of-line keep-outs), many on the new repeaters' spine nets
+  (``net16626`` alone in 25).
+- ``eco_clean`` at ``190341d`` (resumed at 15:47 on 2026-12-21): hold
+  4.4 ps, so no hold cell; the 15,608 nets within 3 um of the markers
+  lost their wires. Its detailed route stopped twice on DRT-1231
+  (``u_wdist.history[0][640]/SI`` and ``[637]/SI``, two SDFHx1 flops in
+  one column at x = 52.434 um, both in the second pass); the first pass
+  read 8,028, 8,666 and 9,311 violations in the three runs. It ended at
+  1,283 violations (342 and 212 recheck markers on M2 and M3, 308 with a
+  supply net), unchanged through its last ten passes, after 104
+  minutes. FF hold +3.9 ps, SS setup +28.3 ps on its extraction.
+- The pins in both stages have access points in the router's own pin
+  access (``stdCellPinNoAp = 0``, every signal pin with a preferred
+  access point in the database); the router stops when a worker tears up
+  a kept net and none of the pin's access points lies inside that
+  worker's box. The route stage, which keeps no wire, never stopped so.
+- ``eco_hold`` found no FF hold endpoint below 2 ps and wrote its input
+  unchanged; ``eco_skew`` was stopped at its start, since a layout with
+  1,283 router markers cannot pass DRC.
+
+Whole route in the clean-up (``5fde62b``)
+-----------------------------------------
+
+``eco_clean`` now routes every signal net again, from a new global
+route, when the second round leaves more than 100 markers; clock nets
+keep their wires. On this build it started at 17:35: 46,261 signal nets
+lost their wires, and the global route had no overflow (11.46% of the
+resources used).
+
 State at the end of the session
 -------------------------------
 
