@@ -9,9 +9,19 @@
 # Each port register that arrives more than the target before the mean
 # at any corner gets delay buffers in front of its clock pin, one at a
 # time until it lies within the target; only the nets that change are
-# routed. A port register late by more than the target cannot be mended
-# by a buffer and stops the stage. The stage writes its input unchanged
-# when every port register lies within the target.
+# routed. The stage writes its input unchanged when every port register
+# lies within the target.
+#
+# A port register late by more than the target cannot be mended by a
+# buffer. In lane-flow-9 two of u_lms's input registers, behind the gate
+# u_lms.u_in_gate, read +65.8 and +66.2 ps at SS: the tree builder feeds
+# that gate through one of its delay buffers (delaybuf_17_clk, 28.7 ps at
+# SS), though the gated branch below it already has two levels. Such a
+# gate's clock pin moves to the delay buffer's input net, so that the
+# whole gated branch arrives one buffer earlier. The move stands only if
+# every port register then lies within the target and no hold slack falls
+# below the smaller of the floor below and the worst before the move;
+# otherwise the stage stops.
 
 # Target
 # The stage's arrivals equal sign-off's (79.5 ps at SS for the flop
@@ -187,22 +197,120 @@ dict for {name times} $arrivals {
     lappend early $name
   }
 }
-if {[llength $late] > 0} {
-  pnr::fail "[llength $late] port registers arrive late by more than $target_ps ps: a clock tree matter, not this stage"
-}
-if {[llength $early] == 0} {
+if {[llength $late] == 0 && [llength $early] == 0} {
   pnr::say "every port register within $target_ps ps of the mean: no change"
   pnr::write_checkpoint 5_route_skew 1
   exit
 }
 
-# Buffers, one at a time, each beside the register's clock pin
 remove_fillers
 read_parasitics $spef $corners
 global_route -start_incremental
 set added {}
 set changed {}
 set index 0
+
+# Late port registers: the clock gate above the register, and the tree
+# builder's delay buffer that feeds it, if there is one.
+proc gate_and_delay {pin} {
+  set block [pnr::block]
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set net [$iterm getNet]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set gate_clk [$inst findITerm CLK]
+      set feed [$gate_clk getNet]
+      foreach candidate [$feed getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set feeder [$candidate getInst]
+          if {[string match delaybuf_* [$feeder getName]]} {
+            return [list $gate_clk $feeder]
+          }
+        }
+      }
+      return [list $gate_clk ""]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc worst_hold_all {corners} {
+  set worst Inf
+  foreach corner $corners {
+    foreach path_end [find_timing_paths -path_delay min -scenes [string tolower $corner]] {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+  }
+  return $worst
+}
+
+if {[llength $late] > 0} {
+  set hold_before [worst_hold_all $corners]
+  set moved {}
+  foreach name $late {
+    lassign [gate_and_delay [get_pins $name]] gate_clk feeder
+    if {$gate_clk ne "" && [dict exists $moved [[$gate_clk getInst] getName]]} {
+      continue
+    }
+    if {$gate_clk eq "" || $feeder eq ""} {
+      pnr::fail "$name arrives late and no tree delay buffer feeds its clock gate: a clock tree matter"
+    }
+    set gate_name [[$gate_clk getInst] getName]
+    set from [$gate_clk getNet]
+    set to [[$feeder findITerm A] getNet]
+    $gate_clk disconnect
+    $gate_clk connect $to
+    lappend changed $from $to
+    dict set moved $gate_name 1
+    pnr::say "$gate_name/CLK: from [$from getName] ([$feeder getName]'s output) to [$to getName]"
+  }
+  report_worst_slack -min
+  set arrivals [flop_arrivals $clock_name]
+  set means [corner_means $arrivals $corners]
+  set early {}
+  set still_late {}
+  dict for {name times} $arrivals {
+    if {![dict exists $ports [get_full_name [get_cells -of_objects [get_pins $name]]]]} {
+      continue
+    }
+    set off [offsets [get_pins $name] $clock_name $means]
+    if {[worst_late $off] > $target_ps} {
+      lappend still_late $name
+      pnr::say "port register $name still late: [format_offsets $off]"
+    } elseif {[worst_early $off] < -$target_ps} {
+      lappend early $name
+      pnr::say "port register $name early after the move: [format_offsets $off]"
+    }
+  }
+  foreach name $late {
+    pnr::say "$name after the move: [format_offsets [offsets [get_pins $name] $clock_name $means]]"
+  }
+  if {[llength $still_late] > 0} {
+    pnr::fail "[llength $still_late] port registers stay late by more than $target_ps ps"
+  }
+  set hold_after [worst_hold_all $corners]
+  pnr::say [format "worst hold %.1f ps before the move, %.1f ps after" $hold_before $hold_after]
+  if {$hold_after < min($hold_before, $hold_floor_ps)} {
+    pnr::fail "the earlier gated branch leaves hold of [format %.1f $hold_after] ps"
+  }
+}
+
+# Buffers, one at a time, each beside the register's clock pin
 foreach name $early {
   set pin [get_pins $name]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -245,9 +353,11 @@ foreach inst [[pnr::block] getInsts] {
     lappend locked $inst
   }
 }
-set_placement_padding -instances [get_cells $added] -left 1 -right 1
-lane::legalise
-set_placement_padding -instances [get_cells $added] -left 0 -right 0
+if {[llength $added] > 0} {
+  set_placement_padding -instances [get_cells $added] -left 1 -right 1
+  lane::legalise
+  set_placement_padding -instances [get_cells $added] -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
