@@ -9,6 +9,13 @@
 # that change are routed; where it is enough, an RVT twin of the launch
 # flop takes the place of the buffer and nothing is routed. The stage does nothing when no endpoint is
 # below the threshold.
+#
+# Slew is repaired here too. When the clean-up routes every signal net
+# again (eco_clean above its marker threshold), longer wires can break
+# the slew limit: lane-flow-9's whole route left 11 pins over 320 ps at
+# SS (worst 361.9 ps at place6541/A) in both modes. The resizer then
+# buffers those nets on the extracted wires with the second round's 10%
+# margin, and their nets are routed with the hold buffers'.
 
 # Threshold
 # One BUFx2 adds 13 to 21 ps at FF on such a hop, so an endpoint below
@@ -17,6 +24,8 @@
 # lane-signoff-4 (+2.0 ps in both).
 set threshold_ps 2.0
 set delay_cell BUFx2_ASAP7_75t_R
+# Slew and capacitance margin, as in the second round (eco_fix).
+set slew_margin 10
 
 source flow/scripts/common_pnr.tcl
 source flow/mlse_lane/config.tcl
@@ -61,9 +70,42 @@ proc short_endpoints {threshold} {
   return $pins
 }
 
+# Pins over their slew limit in either mode
+proc slew_misses {} {
+  unset_case_analysis [get_ports scan_en]
+  set count [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  return $count
+}
+
+proc net_pins {} {
+  set pins {}
+  foreach net [[pnr::block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set members {}
+    foreach iterm [$net getITerms] {
+      lappend members "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $members]
+  }
+  return $pins
+}
+
+proc inst_places {} {
+  set places {}
+  foreach inst [[pnr::block] getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
 set endpoints [short_endpoints $threshold_ps]
-if {[dict size $endpoints] == 0} {
-  pnr::say "no hold endpoint below $threshold_ps ps: no change"
+set slew_before [slew_misses]
+pnr::say "$slew_before pins over their slew limit"
+if {[dict size $endpoints] == 0 && $slew_before == 0} {
+  pnr::say "no hold endpoint below $threshold_ps ps and no slew miss: no change"
   pnr::write_checkpoint 5_route_hold
   exit
 }
@@ -93,8 +135,10 @@ proc worst_slacks {} {
   return [list $worst_setup $worst_hold]
 }
 
+# The swaps change no wire, so they are tried only when no slew miss
+# needs a route anyway.
 set swapped {}
-foreach scene {ss ff} {
+foreach scene [expr {$slew_before == 0 ? {ss ff} : {}}] {
   foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
                       -endpoint_path_count 1 -slack_max $threshold_ps] {
     set cell [get_cells -of_objects [get_property $path_end startpoint]]
@@ -130,13 +174,27 @@ if {[dict size $endpoints] > 50} {
   pnr::fail "[dict size $endpoints] hold endpoints below $threshold_ps ps: a repair round, not this stage"
 }
 
-# One delay buffer in front of each endpoint, beside its cell
+# Slew repair, then one delay buffer in front of each endpoint, beside
+# its cell
 remove_fillers
 read_parasitics
+set pins_before [net_pins]
+set places_before [inst_places]
 global_route -start_incremental
 set added {}
 set changed {}
 set index 0
+if {$slew_before > 0} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+  foreach inst [[pnr::block] getInsts] {
+    if {![dict exists $places_before [$inst getName]]} {
+      lappend added [$inst getName]
+    }
+  }
+  pnr::say "[llength $added] cells from slew repair; [slew_misses] pins over their slew limit after it"
+}
 dict for {name slack} $endpoints {
   set pin [get_pins $name]
   lappend changed [sta::sta_to_db_net [get_nets -of_objects $pin]]
@@ -153,29 +211,51 @@ dict for {name slack} $endpoints {
 
 # Only the new cells move in legalisation, with a site of room each side
 # (DRT-1231, see the ECO stage).
+# Resized cells move too, since their width changed.
 set locked {}
 foreach inst [[pnr::block] getInsts] {
-  if {[$inst getName] ni $added && [$inst getPlacementStatus] == "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $places_before $name] && [$inst getPlacementStatus] == "PLACED"
+      && [lindex [dict get $places_before $name] 2] == [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-set_placement_padding -instances [get_cells $added] -left 1 -right 1
+if {[llength $added] > 0} {
+  set_placement_padding -instances [get_cells $added] -left 1 -right 1
+}
 lane::legalise
-set_placement_padding -instances [get_cells $added] -left 0 -right 0
+if {[llength $added] > 0} {
+  set_placement_padding -instances [get_cells $added] -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 # A cell left on top of another stops the stage here, before the route.
 check_placement -verbose
+# Nets whose pins changed or whose cells moved lose their wires.
+set places_after [inst_places]
+set moved {}
+dict for {name place} $places_after {
+  if {[dict exists $places_before $name] && [dict get $places_before $name] != $place} {
+    dict set moved $name 1
+  }
+}
 set cleared 0
-foreach net $changed {
-  if {[$net getWire] != "NULL"} {
+dict for {name members} [net_pins] {
+  set net_changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] != $members}]
+  foreach member $members {
+    if {[dict exists $moved [lindex [split $member /] 0]]} {
+      set net_changed 1
+    }
+  }
+  set net [[pnr::block] findNet $name]
+  if {$net_changed && [$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
 }
-pnr::say "[llength $added] delay buffers added, $cleared nets lose their wires"
+pnr::say "[llength $added] cells added, [dict size $moved] cells moved, $cleared nets lose their wires"
 global_route -end_incremental
 
 # Twenty passes; should the router stop on a pin without access point
