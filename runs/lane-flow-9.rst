@@ -96,7 +96,30 @@ Whole route in the clean-up (``5fde62b``)
 route, when the second round leaves more than 100 markers; clock nets
 keep their wires. On this build it started at 17:35: 46,261 signal nets
 lost their wires, and the global route had no overflow (11.46% of the
-resources used).
+resources used). The detailed route went from 11,645 violations after
+its first pass to 0 in its seventh (31.5 minutes on 10 threads), with no
+stop on a pin. On its extraction: SS setup +43.9 ps, SS hold +13.7 ps,
+FF hold +2.5 ps; 11 pins over their slew limit at SS in both modes
+(worst 361.9 ps at ``place6541/A``, all on signal nets that the route
+made longer). The stage took 42 minutes.
+
+Last repairs (``16c663b``, ``ec3e2cd``)
+---------------------------------------
+
+- ``eco_skew`` at ``5fde62b`` stopped: two port registers behind
+  ``u_lms.u_in_gate`` arrived late, ``u_lms.in_ctx[0][2]`` at +65.8 ps
+  at SS (+48.8 TT, +38.8 FF) and ``u_lms.in_e[2][7]`` at +66.2 ps,
+  against the stage's target of 55 ps and sign-off's limit of 62.5 ps.
+  The tree builder feeds that gate through its delay buffer
+  ``delaybuf_17_clk`` (28.7 ps at SS) from ``clkbuf_leaf_3_clk``.
+  The stage now moves such a gate's clock pin to the delay buffer's
+  input net: both registers then read +31.5 and +31.9 ps at SS, and the
+  worst hold stayed 2.5 ps.
+- ``eco_hold`` now repairs slew too: 50 cells from ``repair_design``
+  at a 10% margin (43 in fences), 43 nets routed again; 989 violations
+  after the router's first pass, 0 at the end. SS setup +44.1 ps, SS hold
+  +13.6 ps, FF hold +2.4 ps, 0 pins over their slew limit on its
+  extraction (28 minutes).
 
 State at the end of the session
 -------------------------------
