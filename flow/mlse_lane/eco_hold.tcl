@@ -49,8 +49,66 @@ proc read_parasitics {} {
     read_spef -corner $corner [pnr::path 5_route_clean.spef]
   }
 }
+# Register-port input hold at sign-off's reference
+# The SDC times the register port's inputs from the reg_clk register
+# nearest the mean arrival at all loaded corners together; sign-off loads
+# one corner and takes the register nearest that corner's mean. In
+# lane-signoff-8 that was u_regport.req_wdata[28] at FF, and rp_wdata[9]
+# into u_regport.req_wdata[9] missed hold by 0.4 ps there, while this
+# stage read 2.4 ps from the SDC's reference. Each loaded corner's own
+# reference is found here, and the register port's minimum input delay
+# is lowered by the most that the SDC's reference stands later than it.
+proc register_input_hold {} {
+  set keys [array names ::clock_arrival::chosen reg_clk,*]
+  if {[llength $keys] != 1} {
+    pnr::fail "the SDC chose [llength $keys] reg_clk references, not one"
+  }
+  set reference $::clock_arrival::chosen([lindex $keys 0])
+  set reference_name [get_full_name $reference]
+  lassign [::clock_arrival::measure reg_clk] name pins means
+  set times [dict create]
+  dict for {pin corners} $pins {
+    dict set times [get_full_name $pin] $corners
+  }
+  if {![dict exists $times $reference_name]} {
+    pnr::fail "the reg_clk reference $reference_name has no arrival"
+  }
+  set shift 0.0
+  dict for {corner mean} $means {
+    set nearest ""
+    set nearest_off Inf
+    foreach name [lsort [dict keys $times]] {
+      if {![dict exists $times $name $corner]} {
+        continue
+      }
+      set off [expr {abs([dict get $times $name $corner] - $mean)}]
+      if {$off < $nearest_off} {
+        set nearest $name
+        set nearest_off $off
+      }
+    }
+    if {$nearest eq ""} {
+      pnr::fail "no reg_clk register has an arrival at $corner"
+    }
+    set corner_shift [expr {([dict get $times $reference_name $corner] - [dict get $times $nearest $corner]) * 1e12}]
+    pnr::say [format "reg_clk reference at %s: %s, SDC reference %s, shift %.1f ps" \
+      $corner $nearest $reference_name $corner_shift]
+    set shift [expr {max($shift, $corner_shift)}]
+  }
+  set ports [get_ports -filter "direction == input" rp_*]
+  foreach port [get_ports scan_in*] {
+    if {[get_name $port] eq "scan_in\[7\]"} {
+      lappend ports $port
+    }
+  }
+  set_input_delay -clock reg_clk -reference_pin $reference -min [expr {-$shift}] $ports
+  pnr::say [format "minimum input delay of %d reg_clk inputs: %.1f ps from %s" \
+    [llength $ports] [expr {-$shift}] $reference_name]
+}
+
 read_parasitics
 lane::flat_input_hold
+register_input_hold
 pnr::report_corner_timing [pnr::report_path eco_hold_pre_timing.txt] {SS FF} 5
 
 # Endpoints below the threshold, at SS and FF
@@ -141,6 +199,9 @@ set swapped {}
 foreach scene [expr {$slew_before == 0 ? {ss ff} : {}}] {
   foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
                       -endpoint_path_count 1 -slack_max $threshold_ps] {
+    if {[[get_property $path_end startpoint] is_top_level_port]} {
+      continue
+    }
     set cell [get_cells -of_objects [get_property $path_end startpoint]]
     set inst [sta::sta_to_db_inst $cell]
     set master_name [[$inst getMaster] getName]
