@@ -69,3 +69,7 @@ lane-cts-9,190341d,4_cts,27.2,0.0,12.3,,,
 lane-route-9,190341d,5_route,20.8,0.0,-20.0,0,0,
 lane-eco-9,190341d,5_route_eco,32.4,0.0,-0.6,,0,
 lane-fix-9,190341d,5_route_fix,26.7,0.0,4.4,,1183,
+lane-clean-9,5fde62b,5_route_clean,43.9,0.0,2.5,0,0,
+lane-hold-9,ec3e2cd,5_route_hold,44.1,0.0,2.4,,0,
+lane-skew-9,16c663b,5_route_skew,43.2,0.0,2.4,,0,
+lane-signoff-8,16c663b,signoff,34.0,,-0.4,,0,7508.8
