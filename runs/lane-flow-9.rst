@@ -121,6 +121,20 @@ Last repairs (``16c663b``, ``ec3e2cd``)
   +13.6 ps, FF hold +2.4 ps, 0 pins over their slew limit on its
   extraction (28 minutes).
 
+Register-port hold (``4ca3ddb``)
+--------------------------------
+
+lane-signoff-8 missed hold by 0.4 ps at FF on ``rp_wdata[9]`` into
+``u_regport.req_wdata[9]``, which the flow read at +2.4 ps: the flow's
+sessions take one ``reg_clk`` reference for SS and FF together
+(``u_regport.req_addr[10]``), sign-off one for each corner.
+``eco_hold`` now finds each corner's own reference (``req_wdata[1]`` at
+SS, ``req_wdata[28]`` at FF, 2.5 and 3.3 ps earlier) and lowers the
+register port's minimum input delay by 3.3 ps. It then read -0.8 ps on
+that endpoint, added one delay buffer there beside the 50 slew cells,
+and routed 44 nets to 0 violations (38 minutes). On its extraction: SS
+setup +44.1 ps, SS hold +23.9 ps, FF hold +6.4 ps, 0 slew pins.
+
 State at the end of the session
 -------------------------------
 
