@@ -135,18 +135,33 @@ that endpoint, added one delay buffer there beside the 50 slew cells,
 and routed 44 nets to 0 violations (38 minutes). On its extraction: SS
 setup +44.1 ps, SS hold +23.9 ps, FF hold +6.4 ps, 0 slew pins.
 
-State at the end of the session
--------------------------------
+Final build
+-----------
 
-- ``eco_fix`` added 72 cells (slew and hold) and routed the changed nets
-  again; its router left 1,183 violations (0 in lane-flow-8).
-- ``eco_clean`` started at 14:51: hold 4.4 ps against its margin of
-  5 ps and the 1,183 markers; 15,608 nets near them lost their wires and
-  are routed again. Its detailed route stopped once on a pin without
-  access point (``u_wdist.history[0][640]``'s ``SI``, net ``_10211_``),
-  and the stage routed that net again from the router's first pass.
-  The session ended while it ran; the stages after it
-  (``eco_hold``, ``eco_skew``, ``finish``, GDS) and the sign-off run have
-  not run on this build.
-- The build folder keeps every stage's database up to
-  ``5_route_fix.odb``; make starts again at ``eco_clean``.
+After ``4ca3ddb``, make redid ``eco_hold``, ``eco_skew`` and
+``finish``. ``eco_skew`` moved ``u_lms.u_in_gate`` again (+31.7 and
++32.1 ps at SS after the move), worst hold 6.4 ps before and after, and
+routed its two clock nets to 0 violations (28 minutes). ``finish``: 0
+signal wire points in the keep-out; 48,030 instances in the final
+netlist, none SLVT, and no shape on the SLVT implant in the GDS
+(``check_slvt.py``).
+
+=============  ==========  ==========  ==========  ==========  ==========
+stage          SS setup    SS hold     FF hold     slew pins   router
+=============  ==========  ==========  ==========  ==========  ==========
+eco_clean      +43.9 ps    +13.7 ps    +2.5 ps     11          0
+eco_hold       +44.1 ps    +23.9 ps    +6.4 ps     0           0
+eco_skew       +43.2 ps    +27.2 ps    +6.4 ps                 0
+finish         +43.2 ps    +27.2 ps    +6.4 ps
+=============  ==========  ==========  ==========  ==========  ==========
+
+Figures are the flow's own, each on its stage's extraction; from
+``eco_hold`` on, register-port hold is timed from each corner's own
+reference.
+
+Earlier state
+-------------
+
+The session of 2026-12-21 before this one ended while the first
+``eco_clean`` ran; the build folder kept every database up to
+``5_route_fix.odb``, and make started again at ``eco_clean``.
