@@ -73,3 +73,6 @@ lane-clean-9,5fde62b,5_route_clean,43.9,0.0,2.5,0,0,
 lane-hold-9,ec3e2cd,5_route_hold,44.1,0.0,2.4,,0,
 lane-skew-9,16c663b,5_route_skew,43.2,0.0,2.4,,0,
 lane-signoff-8,16c663b,signoff,34.0,,-0.4,,0,7508.8
+lane-hold-9b,4ca3ddb,5_route_hold,44.1,0.0,6.4,,0,
+lane-skew-9b,4ca3ddb,5_route_skew,43.2,0.0,6.4,,0,
+lane-flow-9,4ca3ddb,6_final,43.2,0.0,6.4,,0,
