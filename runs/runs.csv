@@ -76,3 +76,5 @@ lane-signoff-8,16c663b,signoff,34.0,,-0.4,,0,7508.8
 lane-hold-9b,4ca3ddb,5_route_hold,44.1,0.0,6.4,,0,
 lane-skew-9b,4ca3ddb,5_route_skew,43.2,0.0,6.4,,0,
 lane-flow-9,4ca3ddb,6_final,43.2,0.0,6.4,,0,
+lane-signoff-9,4ca3ddb,signoff,34.0,,6.4,,0,7508.9
+flat-timing-5,4ca3ddb,flat,56.0,0.0,-0.5,,,
