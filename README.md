@@ -20,28 +20,22 @@ The top level `mlse_lane` takes words with gaps inside a burst (design
 review R17): a burst runs from `smp_burst_start` to `smp_burst_end`,
 windows and decisions advance on valid words only, and `dec_valid`
 repeats the input's valid pattern 122 cycles later.
-Its signed-off layout is `lane-flow-7`: the whole sign-off run
-`lane-signoff-5` (commit `7856dd6`) ends with SIGNOFF PASS, 29 checks,
-flat timing of both levels is met in both modes at every corner
-(`flat-timing-3`), and its hand-off views are `handoff-2`.
-The committed flow no longer builds that layout exactly: the scan chains
-of each band now keep each clock gate's flops together (`4770729`), and
-the stage `eco_skew` (`6c0ddb4`) delays port registers that the tree
-leaves more than 55 ps early.
-Its build `lane-flow-8` (47,958 placed cells against 53,106, setup
-+105.1 ps at SS) failed its whole sign-off run `lane-signoff-6` on one
-port register (79.5 ps of port skew at SS); after `eco_skew`, the run
-`lane-signoff-7` had passed every check that had ended when the machine
-was shut down during its DRC, and it has no verdict.
-Flat timing of that layout misses hold at FF by 11.0 ps on the top
-level's input paths (`flat-timing-4`).
-The build folder of every run up to 2026-12-21 was lost with that
-machine.
-On the new machine the partition is rebuilt and signed off
-(`part-flow-6`, `part-signoff-7`), and the top level's rebuild
-`lane-flow-9` (commit `190341d`) ran through its second repair round
-(SS setup +26.7 ps, FF hold +4.4 ps, 1,183 router markers); its clean-up
-round, finish and sign-off have not run.
+Its rebuild from the committed files on the new machine, `lane-flow-9`
+(commit `4ca3ddb`), passes its whole sign-off run: `lane-signoff-9`
+ends with SIGNOFF PASS, 29 checks, with `signoff/pending` empty.
+Flat timing of that layout misses hold at FF by 0.5 ps on two paths from
+`u_part2` into the hub of `g_spine[2]` (`flat-timing-5`); every other
+mode and corner is met. The top level is therefore not closed by the
+project's own final judge.
+The earlier layout `lane-flow-7` passed both sign-off (`lane-signoff-5`)
+and flat timing (`flat-timing-3`), but the committed flow no longer
+builds it.
+`lane-flow-9` needed four flow changes on the way: the clean-up round
+routes every signal net again when the second round leaves more than
+100 router markers (`5fde62b`), `eco_hold` repairs slew (`ec3e2cd`) and
+times register-port hold from each corner's own reference (`4ca3ddb`),
+and `eco_skew` moves a late port register's clock gate ahead of the
+tree's delay buffer (`16c663b`).
 
 ## Targets and results
 
@@ -49,8 +43,8 @@ The partition's figures come from its whole sign-off run `part-signoff-7`
 (commit `190341d`, release bars).
 The top level's bench figures come from the function runs of the gap
 RTL (CI dry run `ci-dry-4`, commit `16452cb`); its layout figures from
-its whole sign-off run `lane-signoff-5` (commit `7856dd6`) on the
-layout of `lane-flow-7`.
+its whole sign-off run `lane-signoff-9` (commit `4ca3ddb`) on the
+layout of `lane-flow-9`.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -61,64 +55,53 @@ layout of `lane-flow-7`.
 | Partition setup and hold, every mode and corner | slack at least 0 | setup +52.0 ps, hold +5.3 ps (FF), output hold +59.6 ps | run `part-signoff-7` |
 | Partition clocks, electrical, DRC, LVS, equivalence, gate-level runs | clean | clean | run `part-signoff-7` |
 | Partition static IR drop | 0.5% | VDD 0.252% (1.76 mV), VSS 0.239% at 58.64 mW | run `part-signoff-7` |
-| Top-level routing | clean | 0 router markers after the ECO's whole route, the second round and the clean-up (325 in `lane-flow-6`) | run `lane-flow-7` |
-| Top-level setup and hold, every mode and corner | slack at least 0 | setup +46.9 ps (func, SS); hold +2.7 ps (FF), +11.0 ps (TT), +9.6 ps (SS) | run `lane-signoff-5` |
-| Top-level clocks | port skew at most 62.5 ps, clock slew at most 60 ps | port skew 51.1 ps, clock slew 38.8 ps; 16 of 16 | run `lane-signoff-5` |
-| Top-level electrical | slew at most 320 ps | 0 pins over; 13 of 13 | run `lane-signoff-5` |
-| Top-level static IR drop | 2.5% | 2.40% (16.8 mV) worst rail at 272.16 mW | run `lane-signoff-5` |
-| Top-level DRC and LVS | clean | DRC clean on the 337 of 1,682 windows that sign-off draws; LVS clean | run `lane-signoff-5` |
-| Flat timing, both levels | slack at least 0 | met in both modes at SS, TT and FF: setup +46.9 ps (func, SS), hold +2.2 ps (func, FF), shift hold +6.4 ps (FF) | `flat_timing.tcl` sessions of `make flat-timing`, run `flat-timing-3` |
-| Outline | at most 165,060 um2, fixed at RTL freeze | 574.560 x 287.280 um (165,059.6 um2); scan shift 40 of 40 chains | `make check-final-lane`, `make check-scan-lane`, run `lane-flow-7` |
+| Top-level routing | clean | 0 router violations after the clean-up's whole route and the last repairs | run `lane-flow-9` |
+| Top-level setup and hold, every mode and corner | slack at least 0 | setup +66.0 ps at the registers, +34.0 ps at the outputs (func, SS); hold +6.4 ps (FF), +14.4 ps (TT), +25.0 ps (SS) | run `lane-signoff-9` |
+| Top-level clocks | port skew at most 62.5 ps, clock slew at most 60 ps | port skew 48.2 ps, clock slew 43.4 ps; 16 of 16 | run `lane-signoff-9` |
+| Top-level electrical | slew at most 320 ps | 0 pins over (worst 295.9 ps); 13 of 13 | run `lane-signoff-9` |
+| Top-level static IR drop | 2.5% | VDD 2.42% (16.9 mV), VSS 2.13% at 271.93 mW | run `lane-signoff-9` |
+| Top-level DRC and LVS | clean | DRC clean on the 337 of 1,682 windows that sign-off draws; LVS clean | run `lane-signoff-9` |
+| Flat timing, both levels | slack at least 0 | missed: hold -0.5 ps (func, FF) on 2 endpoints; setup +56.0 ps (func, SS); shift hold +7.6 ps (FF) | `flat_timing.tcl` sessions of `make flat-timing`, run `flat-timing-5` |
+| Outline | at most 165,060 um2, fixed at RTL freeze | 574.560 x 287.280 um (165,059.6 um2); scan shift 40 of 40 chains | `make check-final-lane`, `make check-scan-lane` on `lane-flow-9` |
 | SLVT instances and cells | none | 0 in both levels' hand-off netlists and GDS | `check_slvt.py` in `make handoff`, run `handoff-2` |
 | Coverage | 90% lines and branches | top 99.06/97.13%, partition 100/100% | CI dry run `ci-dry-4` (commit `16452cb`) |
 | Mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 14 of 20, partition 27 of 30 and 17 of 20 | CI dry run `ci-dry-4` (commit `16452cb`) |
-| Top-level cells | 12,000 planned, 36,000 ceiling | 34,927 synthesized, 53,106 placed | run `lane-signoff-5` |
+| Top-level cells | 12,000 planned, 36,000 ceiling | 34,927 synthesized, 48,023 placed | run `lane-signoff-9` |
 
 Runs are recorded in `runs/runs.csv` with the commit of each; a record
 of each run that decided something is in `runs/`.
 The latest recorded sign-off figures are in `runs/signoff.csv`: the
-partition's from `part-signoff-6`, the top level's from `lane-signoff-6`
-(the `lane-flow-8` layout, which failed on port skew).
+partition's from `part-signoff-6`, the top level's from `lane-signoff-9`.
 Memory timing and power rest on typical-only views with a 10% derate, so
 those figures are estimates.
 
 ## Open items
 
-- The committed flow's top level is not signed off: its build
-  `lane-flow-8` failed `lane-signoff-6` on port skew, the run after the
-  fix (`lane-signoff-7`) has no verdict, and flat timing of that layout
-  misses hold at FF by 11.0 ps on the top level's input paths
-  (`flat-timing-4`; hand-off flat timing `handoff-3`, -2.4 ps).
-  Its rebuild `lane-flow-9` stopped in the clean-up round at the end of
-  a session; make resumes it at `eco_clean`.
-  The flat SDC counts input budgets from the register nearest the mean
-  of all flat registers, the partitions' included, which arrive earlier
-  than the top level's. Since `190341d` the top level's repair stages
-  time clk input hold from that flat reference (`lane::flat_input_hold`,
-  with the partition's register count and mean clock latency from its
-  views); no layout built with it has been signed off yet.
+- Flat timing of `lane-flow-9` misses hold at FF in function mode by
+  0.5 ps and 0.2 ps on `u_part2`'s `pdec_data[3]` and `pdec_tag[3]` into
+  `g_spine[2]`'s hub (`flat-timing-5`); six more such endpoints lie
+  below +1 ps. The top level's sessions time these paths through the
+  partition's Liberty view and read them above 2 ps. The hold repair
+  needs a margin on partition-output paths that covers the view's
+  difference from flat timing; it has not been made, and no layout of the
+  committed flow has met flat timing.
+- `signoff run --release` has not run on the top level.
 - `make signoff`, the release run from a clean checkout, has not
   completed. Run `release-1` (a clean clone of `084bfa9`) rebuilt the
-  partition byte for byte up to its placement; its clock tree database
-  differs from the signed-off one in the places of three hold buffers,
-  with every report of the stage equal; its route was killed by the
-  kernel's out-of-memory killer while paused beside the top level's
-  sign-off, and the run was stopped. Its steps take about 11 hours one
-  after another, more than a session's working window of six.
-- The build folder with every database, report and hand-off view up to
-  2026-12-21 was lost with the machine; the figures in the table stand
-  in the run records and in `runs/signoff.csv`.
-- Each repair round's route moves hold by several ps: the ECO repairs
-  hold with a margin of 12 ps on the route stage's wires, and after its
-  whole route FF hold reads -13.1 ps in `lane-flow-8` (-9.6 ps in
-  `lane-flow-7`), since the clock nets are routed again too. Keeping the
-  clock wires in that route is the next step; it has not run.
-- `eco_hold`'s buffer path (one delay buffer in front of each hold
-  endpoint below 2 ps) has not run since its naming fault was fixed
-  (`f605eac`); in `lane-flow-8` no endpoint was below 2 ps.
+  partition byte for byte up to its placement and was stopped. Its steps
+  take about 11 hours one after another, more than a session's working
+  window of six.
+- The detailed router stops on pins without access point (DRT-1231)
+  when an incremental route tears up wires that it kept: twice in
+  `eco_fix` and twice in the first clean-up of `lane-flow-9`, which then
+  ended at 1,183 and 1,283 markers. The clean-up now routes every signal
+  net again above 100 markers; the second round's incremental route
+  still keeps the stop-and-retry path.
+- Each repair round's route moves hold by several ps, since the nets
+  around the changed ones are routed again.
 - The spine repeater chains for the target broadcast exist in the
   placement script behind `LANE_SPINE_REPEATERS` and are off; the ECO
-  repairs slew on the routed top instead.
+  rounds repair slew on the routed top instead.
 - Review finding R24: the end flag is an input that the requirements do
   not name; the specification records it as a change of the plan's
   interface.
@@ -127,7 +110,7 @@ those figures are estimates.
   ports, and no test catches them. The top level's control mutants are
   caught at exactly the bar (70%, 14 of 20).
 - The DRC figure rests on the 337 of 1,682 windows that sign-off draws;
-  the flow's router reports 0 markers on the whole die.
+  the flow's router reports 0 violations on the whole die.
 
 ## Using the repository
 
