@@ -90,8 +90,8 @@ Partitions                  four ``mlse_part``, 103.248 x 226.260 um,
 ==========================  ===========================================
 
 Source: ``make check-final-lane`` on the final database of run
-``lane-flow-7`` (outline ratio 2.000, no cell and no supply wire below M8
-in the keep-out, no signal wire point in it, utilization 63.28% against
+``lane-flow-9`` (outline ratio 2.000, no cell and no supply wire below M8
+in the keep-out, no signal wire point in it, utilization 63.07% against
 the target of 65%).
 
 The keep-out is for the chip's process and temperature monitor.
@@ -109,18 +109,17 @@ Pins
 ----
 
 Signal pins, by edge and layer, from the final DEF (coordinates in um
-from the lane's origin; run ``lane-flow-7``, whose pins are those of
-``lane-flow-6``):
+from the lane's origin; run ``lane-flow-9``):
 
 ===================  =====  ===================  ====================  =====
 Interface            Edge   Layers               Span                  Pins
 ===================  =====  ===================  ====================  =====
-``smp_``             west   M4 (302), M6 (93)    y 4.572 to 104.700    395
-``dec_``             east   M4 (74), M6 (1)      y 31.164 to 43.600    75
+``smp_``             west   M4 (302), M6 (93)    y 3.996 to 104.700    395
+``dec_``             east   M4 (73), M6 (2)      y 31.164 to 46.416    75
 ``rp_``              north  M3 (58), M5 (25)     x 116.973 to 121.077  83
 ``reg_clk``          north  M5                   x 115.500             1
 ``rst_n``            north  M5                   x 116.124             1
-``scan_``            south  M3 (21), M5 (60)     x 16.965 to 567.405   81
+``scan_``            south  M3 (23), M5 (58)     x 16.893 to 567.405   81
 ``clk``              south  M5                   x 347.340             1
 ===================  =====  ===================  ====================  =====
 
@@ -131,7 +130,7 @@ the top level's chains and ``scan_en`` under the hub.
 The supply pins ``VDD`` and ``VSS`` are the lane's whole M9 straps: 115 of
 each, 1.44 um wide and upright over the full height, ``VDD`` centred on
 x = 1.25, 6.25, ... 571.25 um and ``VSS`` on x = 3.75, 8.75, ... 573.75 um
-(final DEF of ``lane-flow-7``).
+(final DEF of ``lane-flow-9``).
 
 Power
 -----
@@ -155,15 +154,16 @@ The chip feeds each lane from bumps through the lane's own M9 straps.
   0.408 um every 2.16 um over the memories; M1 and M2 rails along the
   rows.
 - Supply: 0.70 V (ASAP7 typical).
-- Power at the workload: 272.16 mW a lane at TT (run ``lane-signoff-5``),
-  about 389 mA from 0.70 V; each partition 58.64 mW of it (run
+- Power at the workload: 271.93 mW a lane at TT (run ``lane-signoff-9``),
+  about 388 mA from 0.70 V; each partition 58.64 mW of it (run
   ``part-signoff-6``). Eight lanes take about 2.18 W.
 - IR budget: 3% of the supply from bump to cell on each rail, split 2.5%
   in the lane's own grid and 0.5% inside a partition.
   The partition reads VDD 0.252% (1.76 mV) and VSS 0.239% (1.67 mV) (run
   ``part-signoff-6``).
-  The lane reads 2.40% (16.8 mV) on its worst rail (run
-  ``lane-signoff-5``), within its 2.5%.
+  The lane reads VDD 2.42% (16.9 mV) and VSS 2.13% (14.9 mV), worst at
+  the reorder buffer's memory in the south-east corner (run
+  ``lane-signoff-9``), within its 2.5%.
 
 Clocks
 ------
@@ -173,19 +173,19 @@ register clock (10 ns), asynchronous to ``clk``.
 In scan shift both run at 100 MHz.
 
 Insertion delay, the mean arrival at the registers from the clock pin
-(run ``lane-signoff-5`` for the lane, run ``part-signoff-6`` for the partition):
+(run ``lane-signoff-9`` for the lane, run ``part-signoff-6`` for the partition):
 
 ============  ================  ================  ================
 Corner        ``clk`` lane      ``reg_clk`` lane  ``clk`` partition
 ============  ================  ================  ================
-SS            535.5 ps          202.7 ps          335.9 ps
-TT            404.2 ps          152.1 ps          246.4 ps
-FF            330.4 ps          124.8 ps          196.0 ps
+SS            458.6 ps          206.8 ps          335.9 ps
+TT            350.1 ps          155.1 ps          246.4 ps
+FF            288.3 ps          127.1 ps          196.0 ps
 ============  ================  ================  ================
 
-Sign-off's ``clk`` port skew is 51.1 ps against 62.5 ps, its clock slew
-38.8 ps against 60 ps, and the skew over all ``clk`` registers 118.8 ps
-(run ``lane-signoff-5``).
+Sign-off's ``clk`` port skew is 48.2 ps against 62.5 ps, its clock slew
+43.4 ps against 60 ps, and the skew over all ``clk`` registers 146.6 ps
+(run ``lane-signoff-9``).
 
 The timing models carry the insertion delay as the minimum and maximum
 clock tree path of ``clk`` and ``reg_clk``, without source latency.
@@ -238,11 +238,8 @@ Scan
   each; chain 7 the top level's on ``reg_clk``, 99 flops; chains ``8p+8``
   to ``8p+15`` are partition ``p``'s, 1,096 flops each (``make
   check-final-lane`` and ``make check-scan-lane`` on the final databases
-  of runs ``lane-flow-7`` and ``part-flow-5``).
-  In ``lane-flow-7`` the top level's chains follow placement alone; the
-  committed scan stage keeps each clock gate's flops together
-  (run ``lane-flow-8``), which a chip built from the committed flow
-  gets.
+  of runs ``lane-flow-9`` and ``part-flow-6``: 40 of 40 chains shift).
+  The top level's chains keep each clock gate's flops together.
   No chain crosses clock domains.
 - Every flop is a scan flop with an inverting output (``SDFH``), so data
   inverts at each stage: a chain of odd length returns its input
@@ -347,26 +344,21 @@ sign-off takes as black boxes with their LEF pins.
 Open items
 ----------
 
-The top level is signed off on the layout of lane-flow-7 (run
-``lane-signoff-5``: SIGNOFF PASS; flat timing met, run
-``flat-timing-3``), and the views of run ``handoff-2`` are that layout's.
-These notes give that layout's figures.
+The top level's layout in these notes is lane-flow-9, built from the
+committed files (commit ``4ca3ddb``): its whole sign-off run passes
+(run ``lane-signoff-9``: SIGNOFF PASS), and the views of run
+``handoff-4`` are that layout's.
 Open:
 
-- the committed flow no longer builds that layout: it orders the top
-  level's scan chains by clock gate and delays early port registers
-  (``eco_skew``). Its first build (lane-flow-8) failed sign-off on one
-  port register's skew, the run after the fix has no verdict, and flat
-  timing of it missed input hold at FF by 11.0 ps (run
-  ``flat-timing-4``). A lane rebuilt from the committed flow moves the
-  ``scan_`` pins' layers and the chain lengths, and has not been signed
-  off;
+- flat timing of that layout misses hold at FF in function mode by
+  0.5 ps and 0.2 ps on two paths from ``u_part2`` into ``g_spine[2]``'s
+  hub (run ``flat-timing-5``); the timing models, as sign-off, do not
+  show them. The earlier layout lane-flow-7 met flat timing (run
+  ``flat-timing-3``) but is no longer built by the committed flow;
 - port budgets count from the register nearest the mean clock arrival
-  of the lane's own registers, each partition being a block, as the
-  hand-off SDC names it; flat timing's reference is the mean of all
-  registers, the partitions' included, which stood 43 ps earlier at FF
-  in lane-flow-8. Since ``190341d`` the top level's repair stages time
-  input hold from the flat reference too;
+  of the lane's own registers at each corner, each partition being a
+  block, as the hand-off SDC names it; flat timing's reference is the
+  mean of all registers, the partitions' included;
 - ``signoff run --release`` has not run on the top level;
 - ``make signoff``, the release run from a clean checkout, has not
   completed;
