@@ -423,6 +423,6 @@ The SLVT results: no SLVT instance in either level's final netlist and no
 SLVT cell or implant shape in either level's final GDS
 (``flow/scripts/check_slvt.py`` at ``make final-part`` and
 ``make final-lane``, and on the hand-off files in ``make handoff``): run
-``handoff-2`` reads 72,295 instances in the partition's netlist and
-53,113 in the lane's, none SLVT, and no shape on the SLVT implant 97/0
+``handoff-4`` reads 72,295 instances in the partition's netlist and
+48,030 in the lane's, none SLVT, and no shape on the SLVT implant 97/0
 in either GDS.

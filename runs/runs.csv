@@ -78,3 +78,4 @@ lane-skew-9b,4ca3ddb,5_route_skew,43.2,0.0,6.4,,0,
 lane-flow-9,4ca3ddb,6_final,43.2,0.0,6.4,,0,
 lane-signoff-9,4ca3ddb,signoff,34.0,,6.4,,0,7508.9
 flat-timing-5,4ca3ddb,flat,56.0,0.0,-0.5,,,
+handoff-4,77af0ee,handoff,,,-0.5,,,

@@ -26,7 +26,8 @@ ends with SIGNOFF PASS, 29 checks, with `signoff/pending` empty.
 Flat timing of that layout misses hold at FF by 0.5 ps on two paths from
 `u_part2` into the hub of `g_spine[2]` (`flat-timing-5`); every other
 mode and corner is met. The top level is therefore not closed by the
-project's own final judge.
+project's own final judge. Its hand-off views are `handoff-4`; flat
+timing from those files reads the same miss.
 The earlier layout `lane-flow-7` passed both sign-off (`lane-signoff-5`)
 and flat timing (`flat-timing-3`), but the committed flow no longer
 builds it.
@@ -63,7 +64,7 @@ layout of `lane-flow-9`.
 | Top-level DRC and LVS | clean | DRC clean on the 337 of 1,682 windows that sign-off draws; LVS clean | run `lane-signoff-9` |
 | Flat timing, both levels | slack at least 0 | missed: hold -0.5 ps (func, FF) on 2 endpoints; setup +56.0 ps (func, SS); shift hold +7.6 ps (FF) | `flat_timing.tcl` sessions of `make flat-timing`, run `flat-timing-5` |
 | Outline | at most 165,060 um2, fixed at RTL freeze | 574.560 x 287.280 um (165,059.6 um2); scan shift 40 of 40 chains | `make check-final-lane`, `make check-scan-lane` on `lane-flow-9` |
-| SLVT instances and cells | none | 0 in both levels' hand-off netlists and GDS | `check_slvt.py` in `make handoff`, run `handoff-2` |
+| SLVT instances and cells | none | 0 in both levels' hand-off netlists (48,030 and 72,295 instances) and GDS | `check_slvt.py` in `make handoff`, run `handoff-4` |
 | Coverage | 90% lines and branches | top 99.06/97.13%, partition 100/100% | CI dry run `ci-dry-4` (commit `16452cb`) |
 | Mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 14 of 20, partition 27 of 30 and 17 of 20 | CI dry run `ci-dry-4` (commit `16452cb`) |
 | Top-level cells | 12,000 planned, 36,000 ceiling | 34,927 synthesized, 48,023 placed | run `lane-signoff-9` |
