@@ -359,7 +359,8 @@ Open:
   of the lane's own registers at each corner, each partition being a
   block, as the hand-off SDC names it; flat timing's reference is the
   mean of all registers, the partitions' included;
-- ``signoff run --release`` has not run on the top level;
+- ``signoff run --release`` passes on that layout (run
+  ``lane-release-1``), flat timing aside;
 - ``make signoff``, the release run from a clean checkout, has not
   completed;
 - the memories' typical-only views (above).

@@ -79,3 +79,4 @@ lane-flow-9,4ca3ddb,6_final,43.2,0.0,6.4,,0,
 lane-signoff-9,4ca3ddb,signoff,34.0,,6.4,,0,7508.9
 flat-timing-5,4ca3ddb,flat,56.0,0.0,-0.5,,,
 handoff-4,77af0ee,handoff,,,-0.5,,,
+lane-release-1,77af0ee,signoff-release,34.0,,6.4,,0,7508.9

@@ -22,7 +22,9 @@ windows and decisions advance on valid words only, and `dec_valid`
 repeats the input's valid pattern 122 cycles later.
 Its rebuild from the committed files on the new machine, `lane-flow-9`
 (commit `4ca3ddb`), passes its whole sign-off run: `lane-signoff-9`
-ends with SIGNOFF PASS, 29 checks, with `signoff/pending` empty.
+ends with SIGNOFF PASS, 29 checks, with `signoff/pending` empty, and its
+run with the release bars (`lane-release-1`) ends with SIGNOFF PASS, 30
+checks.
 Flat timing of that layout misses hold at FF by 0.5 ps on two paths from
 `u_part2` into the hub of `g_spine[2]` (`flat-timing-5`); every other
 mode and corner is met. The top level is therefore not closed by the
@@ -86,7 +88,6 @@ those figures are estimates.
   needs a margin on partition-output paths that covers the view's
   difference from flat timing; it has not been made, and no layout of the
   committed flow has met flat timing.
-- `signoff run --release` has not run on the top level.
 - `make signoff`, the release run from a clean checkout, has not
   completed. Run `release-1` (a clean clone of `084bfa9`) rebuilt the
   partition byte for byte up to its placement and was stopped. Its steps
