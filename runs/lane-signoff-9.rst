@@ -56,7 +56,8 @@ Insertion delay (mean clock arrival at the registers), ``clk`` /
 - Flat timing of this layout misses hold at FF by 0.5 ps on two
   partition-output paths (run ``flat-timing-5``); sign-off times each
   partition by its Liberty view and does not see them.
-- ``signoff run --release`` has not run on this layout.
+- ``signoff run --release`` on this layout passed afterwards (run
+  ``lane-release-1``).
 - The memories have typical-only views: paths through them, their power
   and the IR drop are estimates.
 - ``--record`` renewed the top level's rows in ``runs/signoff.csv``.
