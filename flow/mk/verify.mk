@@ -53,6 +53,24 @@ flat-timing:
 	done; done
 	@cat $(FLAT_REPORTS)/flat_*.summary.txt
 
+# Shift-mode case analysis of flat timing
+# On a test netlist with a flop behind a clock gate: the scan_en port's
+# own case analysis must leave that flop's SI untimed and fail the
+# coverage guard; shift_case::apply must time it and pass.
+.PHONY: check-flat-shift-selftest
+FLAT_SHIFT_TEST = PLATFORM=$(PLATFORM) sta -no_init -exit tests/flat_shift/selftest.tcl
+
+check-flat-shift-selftest: | $(PLATFORM)/MANIFEST
+	@mkdir -p $(BUILD)/flat_shift
+	@if SHIFT_CASE=port $(FLAT_SHIFT_TEST) > $(BUILD)/flat_shift/port.log 2>&1; then \
+	  echo "check-flat-shift-selftest: FAIL: the guard passed the port's case analysis"; exit 1; fi
+	@grep -q 'FAIL: 1 scan data pins without a hold check: u_ff_gated/SI' $(BUILD)/flat_shift/port.log \
+	  || { echo "check-flat-shift-selftest: FAIL: the guard did not name u_ff_gated/SI"; exit 1; }
+	@SHIFT_CASE=pins $(FLAT_SHIFT_TEST) > $(BUILD)/flat_shift/pins.log 2>&1 \
+	  || { grep shift_case $(BUILD)/flat_shift/pins.log; echo "check-flat-shift-selftest: FAIL"; exit 1; }
+	@grep '^shift_case' $(BUILD)/flat_shift/port.log $(BUILD)/flat_shift/pins.log
+	@echo "check-flat-shift-selftest: PASS (the port's case failed, the leaf pins' passed)"
+
 # Partition unit bench
 # Windows, target sets and decision slots straight at the partition's
 # ports, against the model's decisions and errors.

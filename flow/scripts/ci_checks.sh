@@ -42,6 +42,7 @@ quick_checks() {
   run_check lock signoff lock
   run_check model python3 -m pytest -q model/tests
   run_check slvt-selftest make check-slvt-selftest THREADS="$QUICK_THREADS"
+  run_check flat-shift-selftest make check-flat-shift-selftest
   run_check fourstate make check-fourstate
   run_check part-unit make check-part-unit THREADS="$QUICK_THREADS"
 }

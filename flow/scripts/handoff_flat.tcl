@@ -12,6 +12,7 @@ set out [handoff::env HANDOFF_OUT]
 set mode [handoff::env HANDOFF_MODE]
 set corner [handoff::env HANDOFF_CORNER]
 source [handoff::need [file join [handoff::env PLATFORM] platform.tcl]]
+source flow/scripts/shift_case.tcl
 
 proc view {level name} {
   return [handoff::need [file join $::out $level $name]]
@@ -32,6 +33,16 @@ if {![link_design mlse_lane]} {
 # Constraints before the parasitics: loads set after a SPEF are timed
 # wrongly until it is read again.
 read_sdc [view mlse_lane mlse_lane_${mode}_$corner.sdc]
+
+# The shift SDC holds the scan_en port at 1, which stops the clock at
+# every clock gate in OpenSTA. The port's case analysis goes, and the
+# scan enable's leaf loads take it, as sign-off times them.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  lassign [shift_case::apply scan_en 1] case_pins gate_pins buffers
+  handoff::say "scan_en at 1 on $case_pins pins, $gate_pins clock gate pins free,\
+    through $buffers buffers and inverters"
+}
 
 # Parasitics: the lane's own, then each partition copy's
 read_spef [view mlse_lane mlse_lane_$corner.spef]
@@ -59,7 +70,13 @@ set hold [sta::worst_slack -min]
 set tns [sta::total_negative_slack -max]
 set summary [format "mode %s corner %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" \
   $mode $corner $setup $tns $hold]
+# Hold-timed endpoints; in shift mode every scan flop's SI must be one.
+lassign [shift_case::coverage] timed scan_pins untimed first_untimed
+append summary [format " hold_endpoints %d scan_si %d scan_si_untimed %d" $timed $scan_pins $untimed]
 handoff::say "flat timing from hand-off files: $summary"
 set stream [open $stem.summary.txt w]
 puts $stream $summary
 close $stream
+if {$mode eq "shift" && $untimed > 0} {
+  handoff::fail "$untimed of $scan_pins scan data pins have no hold check, such as $first_untimed"
+}

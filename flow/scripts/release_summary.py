@@ -5,7 +5,9 @@ A level passes when its whole sign-off run ends with SIGNOFF PASS; OPEN
 leaves it open, and FAIL, ERROR, PARTIAL or a log without a verdict fail
 it. Each step passes when its exit code, read from STEP.rc beside its log,
 is 0. Each flat timing summary passes when its setup and hold slacks are
-at least 0 ps. A missing log, exit code or summary fails.
+at least 0 ps; one of shift mode also needs every scan flop's SI pin
+timed for hold (scan_si_untimed 0). A missing log, exit code, summary or
+field fails.
 """
 
 import argparse
@@ -15,6 +17,7 @@ import sys
 
 VERDICT = re.compile(r"^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)\b\s*(\S*)")
 FLAT = re.compile(r"mode (\S+) corner (\S+) setup_wns_ps (\S+) setup_tns_ps (\S+) hold_wns_ps (\S+)")
+SCAN_SI = re.compile(r"scan_si (\d+) scan_si_untimed (\d+)")
 
 
 def pair(text):
@@ -75,7 +78,14 @@ def flat_result(path):
         return False, f"flat {path}: slacks unreadable"
     source = "hand-off" if "handoff" in path else "sign-off"
     label = f"flat {source} {mode} {corner}: setup {setup:.1f} ps, hold {hold:.1f} ps"
-    return setup >= 0 and hold >= 0, label
+    if mode != "shift":
+        return setup >= 0 and hold >= 0, label
+    scan = SCAN_SI.search(text)
+    if not scan:
+        return False, f"flat {path}: no count of untimed scan data pins"
+    scan_pins, untimed = int(scan.group(1)), int(scan.group(2))
+    label += f", {untimed} of {scan_pins} scan data pins untimed"
+    return setup >= 0 and hold >= 0 and untimed == 0 and scan_pins > 0, label
 
 
 def main():
