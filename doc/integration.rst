@@ -205,7 +205,9 @@ Reset
 ``rst_n`` is asynchronous and active low, on the north edge.
 Each clock domain samples it through its own two-flop synchroniser, and a
 reset that either domain sees resets both.
-Both clocks must run for a reset to end.
+At power-up, both clocks must run while ``rst_n`` is low, for at least 4
+``reg_clk`` cycles.
+What the lane does when ``rst_n`` rises before that is not specified.
 After a reset that both domains sample, the lane takes its first sample
 word 12 to 31 ``clk`` cycles after ``rst_n`` rises; earlier words are
 lost.

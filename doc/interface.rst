@@ -55,7 +55,8 @@ Bursts and gaps
 A burst runs from a word with ``smp_burst_start`` to the word with
 ``smp_burst_end``; a one-word burst has both on one word.
 Inside a burst ``smp_valid`` may be 0 in any cycle, a gap.
-The cycles from a burst's end word to the next start word are idle cycles.
+The cycles from a burst's end word to the next burst's first word are idle
+cycles.
 The input keeps these limits:
 
 - at most ``MAX_GAP`` = 4 consecutive gap cycles between two words of a
@@ -74,7 +75,8 @@ A breach sets a ``STATUS`` flag, and the decision port keeps its timing.
 A breach involves the bursts that breach and every burst that starts or
 ends within ``ISOLATION`` = 200 ``clk`` cycles of them.
 The decisions and LMS updates of the bursts involved are not specified, and
-neither are the kernels of their ONUs after it.
+neither are the kernels of their ONUs after it when one of the involved
+bursts arms a write-back.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +84,8 @@ neither are the kernels of their ONUs after it.
 
    * - Breach
      - Bursts that breach
-   * - fewer than 128 words (``SHORT_BURST``)
+   * - fewer than 128 words (``SHORT_BURST`` when an end word closes the
+       burst)
      - the short burst
    * - fewer than 2 idle cycles (``SHORT_GAP``)
      - the bursts before and after the idle cycles
@@ -94,9 +97,9 @@ neither are the kernels of their ONUs after it.
      - the burst that the word opens
 
 A burst opened without ``smp_burst_start``, or one that a start word cuts
-off before its end word, makes no LMS write-back, whatever
-``CTRL.LMS_EN`` is: the kernel store, ``LMS.UPDATES``, ``LMS.DROPPED`` and
-``STATUS.ERR_COUNT`` do not change through it.
+off before its end word, makes no LMS write-back of its own, whatever
+``CTRL.LMS_EN`` is.
+Such a burst always breaches.
 Its burst-switch read still takes the kernel of the ONU on ``smp_onu`` of
 its first word for its decisions and counts in ``BSW``.
 
@@ -124,8 +127,10 @@ width; a pulse that neither samples has no effect.
 
 - While the ``clk`` domain is in reset the lane takes no word, and
   ``dec_valid``, ``dec_burst_start`` and ``dec_burst_end`` are 0.
-- A word taken before the reset whose decision word has not left when the
-  reset begins gives no decision word.
+- A word taken before the reset whose decision word has not left by the
+  edge at which the ``clk`` domain enters reset gives no decision word.
+  For a pulse that ``clk`` samples, that edge is the third ``clk`` edge
+  after ``rst_n`` falls.
 - After a reset that both domains sample, the first word that the lane
   takes comes 12 to 31 ``clk`` cycles after ``rst_n`` rises; a word before
   it is not taken.
@@ -140,6 +145,9 @@ width; a pulse that neither samples has no effect.
   reset are not specified, so software writes words 0 to 2 again.
 - A register request made while either domain is in reset is served after
   both have left it.
+- An access in flight when a reset begins is acknowledged either before
+  the reset or after both domains have left it; in the second case it
+  takes effect after the reset.
 
 Register port
 -------------
@@ -150,6 +158,8 @@ A requester holds ``rp_req`` with stable ``rp_we``, ``rp_addr`` and
 is valid with it and 0 after a write.
 ``rp_req`` at 1 in the cycle after ``rp_ack`` starts the next access.
 Every access is acknowledged, unmapped addresses too.
+Outside reset, ``rp_ack`` comes at most 8 ``reg_clk`` cycles after the first
+edge that samples ``rp_req`` at 1.
 
 Addresses count 32-bit words.
 
@@ -167,16 +177,18 @@ Address         Access  Contents
 ==============  ======  ====================================================
 
 Unmapped addresses read 0 and ignore writes.
+Other ``CTRL`` bits read 0 and ignore writes.
 
 STATUS flags.
 Each flag is set by the lane and cleared by a write of 1 to its bit.
 
-- ``SHORT_BURST``: a burst of fewer than 128 words.
+- ``SHORT_BURST``: an end word closes a burst of fewer than 128 words; a
+  burst that a start word or a reset cuts sets none.
 - ``SHORT_GAP``: fewer than 2 idle cycles between a burst's end word and
-  the next burst's start word, or a start word while a burst is open (the
-  open burst ends without its end word).
+  the next burst's first word, start word or not, or a start word while a
+  burst is open (the open burst ends without its end word).
 - ``NO_START``: a word outside a burst without ``smp_burst_start``; it
-  opens a burst, which makes no LMS write-back.
+  opens a burst, which makes no LMS write-back of its own.
 - ``ERR_COUNT``: a burst's error count differs from its expected count at
   its write-back.
 - ``LONG_GAP``: 5 or more consecutive gap cycles inside a burst; it sets
@@ -185,9 +197,19 @@ Each flag is set by the lane and cleared by a write of 1 to its bit.
 
 STATUS bits 31:5 read 0.
 
-A write to kernel word 0, 1 or 2 goes to a staging register.
-A write to word 3 commits the staged words and the written word to ONU
-``u`` as one 128-bit word.
+A register shows an event at most 16 ``clk`` cycles after it: a ``STATUS``
+flag after the word or gap cycle that sets it, ``BSW`` after the start
+word, and ``STATUS.ERR_COUNT``, ``LMS.UPDATES`` and ``LMS.DROPPED`` after
+the write-back's write.
+
+Kernel writes.
+A write to kernel word 0, 1 or 2 goes to the staging register.
+A write to word 3 of ONU ``u`` commits the staged words and the written
+word to ONU ``u`` as one 128-bit word.
+One staging register serves every ONU: a word-3 write to ONU ``u`` commits
+the words last written to words 0 to 2 of any ONU, and a commit leaves them
+in the staging register.
+A commit is in the kernel store when its ``rp_ack`` comes.
 A kernel read never returns the staging register.
 
 Kernel reads.
@@ -228,8 +250,6 @@ A STATUS flag sets in the cycle of a      The flag stays set.
 write-1-to-clear of that flag
 ``CTRL`` written while a write-back is    The write-back uses ``LMS_SHIFT`` and
 under way                                 ``LMS_EN`` as they were when it fired.
-Kernel word read while a commit to that   The order is free: the read returns
-ONU is pending                            the old or the new word.
 LMS write-back to ONU ``u`` between       The reads return the kernel as it
 reads of word 0 and word 3 of ONU ``u``   was at the word-0 read.
 A register access or an LMS write-back    Served as in any other cycle. Gaps

@@ -79,8 +79,8 @@ The timing-recovery block emits a gap whenever its FIFO is empty: the line
 delivers 777.7 M words/s against 800 M cycles/s, so about one cycle in 36
 of a burst is a gap.
 
-Between bursts, from the cycle after a burst's end word to the next start
-word, no burst is open.
+Between bursts, from the cycle after a burst's end word to the next
+burst's first word, no burst is open.
 These cycles are idle cycles.
 A valid word outside a burst without ``smp_burst_start`` opens a burst all
 the same and sets ``STATUS.NO_START``.
@@ -231,9 +231,9 @@ error carries its ``bid``.
 Only a burst that opened with its start word and closed with its end word
 arms a write-back.
 A burst opened by a word without ``smp_burst_start`` (``NO_START``), or one
-that a start word cuts off before its end word, makes no write-back,
-whatever ``CTRL.LMS_EN`` is: the kernel store, ``LMS.UPDATES``,
-``LMS.DROPPED`` and ``STATUS.ERR_COUNT`` do not change through it.
+that a start word cuts off before its end word, makes no write-back of its
+own, whatever ``CTRL.LMS_EN`` is.
+Such a burst always breaches (see Limits on the input).
 Its burst-switch read still happens: it reads the kernel of the ONU on
 ``smp_onu`` of its first word, which gives the targets for its decisions,
 clears its bank and counts in ``BSW``.
@@ -372,15 +372,17 @@ A breach of a limit sets a ``STATUS`` flag.
 It involves the breaching burst and every burst that starts or ends within
 ``ISOLATION`` = 200 cycles of it.
 The decisions and LMS updates of the bursts involved are not specified,
-and neither are the kernels of their ONUs after it.
+and neither are the kernels of their ONUs after it when one of the
+involved bursts arms a write-back.
 ``ISOLATION`` covers the reuse of target sets and LMS banks two bursts
 later: a short burst, or one that a start word cuts, lets the burst after
 it reuse the set and bank of the burst before it while that burst's
 windows, errors and write-back still run (design review R20).
 The breaching bursts are these:
 
-- A burst of fewer than 128 words sets ``STATUS.SHORT_BURST``; that burst
-  breaches.
+- A burst of fewer than 128 words breaches.
+  An end word that closes such a burst sets ``STATUS.SHORT_BURST``; a burst
+  that a start word or a reset cuts sets none.
 - Fewer than 2 idle cycles between bursts set ``STATUS.SHORT_GAP``; both
   bursts around them breach.
 - A start word while a burst is open ends the open burst without its end
@@ -451,16 +453,22 @@ A reset that either domain sees resets both domains:
 - The ``clk`` domain enters reset at its own sighting and at the
   ``reg_clk`` domain's sighting, which reaches ``clk`` through a two-flop
   synchroniser.
-- The ``clk`` domain stays in reset until both sightings have ended and
-  the ``reg_clk`` domain has applied its reset at one edge, which reaches
-  ``clk`` through a two-flop synchroniser.
+- Once ``reg_clk`` has run during the reset, the ``clk`` domain stays in
+  reset until both sightings have ended and the ``reg_clk`` domain has
+  applied its reset at one edge, which reaches ``clk`` through a two-flop
+  synchroniser.
 - The ``reg_clk`` domain is in reset during its own sighting, one
   ``reg_clk`` cycle after it, and while the ``clk`` domain's reset, seen
   through a two-flop synchroniser in ``reg_clk``, is 1.
 - The ``clk`` domain leaves reset first; the ``reg_clk`` domain leaves it
   at the third ``reg_clk`` edge after, 2 to 3 cycles later.
 - A pulse that neither synchroniser samples has no effect.
-- Both clocks run for a reset to end.
+
+At power-up, both clocks must run while ``rst_n`` is low, for at least 4
+``reg_clk`` cycles.
+What the lane does when ``rst_n`` rises before that is not specified.
+A ``reg_clk`` flip-flop that has had no edge keeps its power-up value,
+which no logic can tell from a value that a reset has set.
 
 A reset of one clock domain alone does not occur: a pulse that one
 synchroniser samples resets the other domain too, whatever its width.
@@ -485,19 +493,30 @@ fourth ``clk`` edge after a ``reg_clk`` edge ``E``:
   ``clk`` edge after ``rst_n`` falls.
 
 A metastable sample adds up to one cycle of its synchroniser's clock.
-After a reset that both domains sample, this is 12 to 31 ``clk`` cycles after
-``rst_n`` rises.
-A word that arrives earlier is not taken.
+After a reset that both domains sample, the edge of this rule is 12 to 31
+``clk`` cycles after ``rst_n`` rises, and a word that arrives earlier is not
+taken.
+
+After a pulse that only one domain samples and that comes during an earlier
+reset or up to 4 ``reg_clk`` cycles after the ``clk`` domain leaves it, the
+lane may take words from the fourth ``clk`` edge after ``rst_n`` rises; a
+source sends none before the edge of this rule.
 
 While ``clk``'s domain is in reset no sample is taken and ``dec_valid`` is
 0.
-Words in flight when a reset begins are lost.
+A word taken before a reset whose decision word has not left by the edge
+at which the ``clk`` domain enters reset gives no decision word.
+For a pulse that ``clk`` samples, that edge is the third ``clk`` edge after
+``rst_n`` falls.
 A burst open at a reset ends there.
 Its later words, from the first word that the lane takes after the reset,
 open a burst without ``smp_burst_start``: ``NO_START`` sets, and that burst
 makes no write-back (see LMS).
 The kernel store keeps its contents through a reset, since the memory has
-no reset; every other register returns to its reset value.
+no reset.
+The register port's staging register has no reset either, so its words
+are unknown until they are written.
+Every other register returns to its reset value.
 ``BSW`` reads 0 until the first burst switch after reset, and the first
 burst after reset sets no ``SHORT_GAP``.
 A register request made while either domain is in reset is served after

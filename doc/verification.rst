@@ -195,8 +195,9 @@ The model takes these points as given where the specification is silent:
 
 - The kernel store keeps its contents through a reset, because the macro
   has no reset.
-  CTRL, STATUS, BSW, LMS and the staging register are reset, and the
-  staging words are unknown until they are written.
+  CTRL, STATUS, BSW and LMS are reset.
+  The staging register has no reset, so its words are unknown until they
+  are written (the specification, Clocks and resets).
 - BSW reads 0 until the first burst switch after a reset.
   The model does not predict ``LAST`` and ``MAX``, so a test checks only
   bits 31:16 after a switch.
@@ -211,11 +212,12 @@ The model takes these points as given where the specification is silent:
   ``STATUS.ERR_COUNT`` and ``LMS.DROPPED`` are not predicted after the
   write-back of such a burst.
   A burst without ``smp_burst_start`` and a burst that a start word cuts
-  make no write-back, as the specification states, so they leave both
-  predicted.
-- A burst that a start word ends without its end word sets no
-  ``SHORT_BURST`` in the RTL; the specification is silent, so the model
-  does not predict it when that burst is shorter than 128 words.
+  make no write-back of their own (the specification, LMS), so they leave
+  both predicted.
+- A burst that a start word cuts sets no ``SHORT_BURST`` (the interface,
+  STATUS flags).
+  The model does not predict the flag when that burst is shorter than 128
+  words.
 - ``smp_burst_start``, ``smp_burst_end`` and ``smp_onu`` on a line without
   a word are not read.
 - A burst still open at a reset is cut by it.
