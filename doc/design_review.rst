@@ -119,20 +119,24 @@ and "end" is the end word's cycle.
      - A plain eight-word history in ``wdist`` and hold buffers bring the
        top to about 13,500 cells, over its 12,000 estimate.
      - low
-     - ``wdist`` keeps only the samples still to be dealt; the planned size
-       is corrected in the specification from the first synthesis.
-     - The first synthesis's cell count at each level.
-     - shown
+     - ``wdist`` keeps only the samples still to be dealt. The top level
+       still holds more cells than the requirements' 12,000, and its miss
+       of the size check is a pending row (the specification, Size).
+     - Sign-off's ``size`` check on the synthesized netlist.
+     - open
    * - R12
      - The first synthesis gives 62,873 cells a partition, 2.7 times the
        plan; the 66 x 144 um partition and the 360 x 180 um outline cannot
        hold them at 54%.
      - high
-     - The planned size is corrected to 63,000 cells, the partition is
-       sized from its synthesized area (103.248 x 225.180 um) and the
-       outline follows from the row (574.560 x 287.280 um).
-     - ``make synth-part`` and the floorplan checks of both levels.
-     - shown
+     - The partition is sized from its synthesized area (103.248 x
+       225.180 um) and the outline follows from the row (574.560 x
+       287.280 um). The cell count stays over the requirements' 23,000,
+       and its miss of the size check is a pending row (the specification,
+       Size).
+     - ``make synth-part``, the floorplan checks of both levels and
+       sign-off's ``size`` check.
+     - open
    * - R13
      - The LMS normalisation and saturation take 11 cycles, so a write-back
        written two cycles after its read misses timing.

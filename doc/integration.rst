@@ -269,12 +269,15 @@ and OpenSTA then passes no clock through the kit's clock gates.
 The shift SDC is therefore resolved with ``scan_en`` free, so that its
 reference registers are the ones sign-off names, and ends with the case
 analysis of ``scan_en``.
-A chip-level OpenSTA run in shift mode with the kit's Liberty leaves the
-registers behind the clock gates untimed, and with them the port delays
-whose reference register sits behind a gate (the partition's at every
-corner); sign-off times them.
-The shift read-back on the hand-off files therefore reads more setup
-slack than sign-off does; its functional figures equal sign-off's.
+A chip-level OpenSTA run in shift mode with that case analysis on the
+port leaves every register behind a clock gate untimed.
+Time shift mode as ``flow/scripts/shift_case.tcl`` does instead: remove
+the case analysis of the ``scan_en`` port, hold at 1 each leaf pin that
+``scan_en`` reaches through buffers and inverters except the clock
+gates' ``SE`` pins, and disable those gates' checks from ``CLK`` to
+``SE``.
+The hand-off's flat run and the project's flat timing time shift mode
+that way, and fail when a scan flop's ``SI`` pin has no hold check.
 
 ==================  ===========  =====================  ==========
 Ports               Clock        Functional mode        Scan shift
@@ -347,28 +350,37 @@ Open items
 ----------
 
 The top level's layout in these notes is lane-flow-9, built from the
-committed files (commit ``4ca3ddb``): its whole sign-off run passes
-(run ``lane-signoff-9``: SIGNOFF PASS), and the views of run
-``handoff-4`` are that layout's.
-Open:
+committed files (commit ``4ca3ddb``), and the views of run ``handoff-4``
+are that layout's.
+Neither level is signed off while these rows of sign-off's pending list
+stand:
 
-- flat timing of that layout misses hold at FF in function mode by
+- the ``size`` check at each level: the partition's synthesized netlist
+  holds 58,551 cells without buffers and tie cells against the check's
+  34,500, and the top level's 34,927 cells against 18,000 (1.5 times the
+  requirements' 23,000 and 12,000 cells); the lane holds about 337,000
+  placed cells against the requirements' 104,000 (the specification,
+  Size).
+
+Every other check of the whole sign-off runs passed at both levels
+(runs ``part-signoff-7`` and ``lane-signoff-9``, under the earlier
+limits, whose size bars were 69,000 and 36,000 cells).
+Open besides:
+
+- flat timing of lane-flow-9 misses hold at FF in function mode by
   0.5 ps and 0.2 ps on two paths from ``u_part2`` into ``g_spine[2]``'s
   hub (run ``flat-timing-5``); the timing models, as sign-off, do not
-  show them. The earlier layout lane-flow-7 met flat timing (run
-  ``flat-timing-3``) but is no longer built by the committed flow;
+  show them;
+- flat timing in shift mode has not been run with the clock gates open:
+  the figures of ``flat-timing-5`` and ``handoff-4`` in shift mode timed
+  no register behind a clock gate;
 - port budgets count from the register nearest the mean clock arrival
   of the lane's own registers at each corner, each partition being a
   block, as the hand-off SDC names it; flat timing's reference is the
   mean of all registers, the partitions' included;
-- ``signoff run --release`` passes on that layout (run
-  ``lane-release-1``), flat timing aside;
 - ``make signoff``, the release run from a clean checkout, has not
   completed;
 - the memories' typical-only views (above).
-
-The partition is signed off with the release bars on a rebuild from the
-committed files (run ``part-signoff-7``: SIGNOFF PASS, ``--release``).
 
 Platform without SLVT
 ---------------------

@@ -612,24 +612,33 @@ overflows and no error is lost.
 Size
 ----
 
-The first synthesis (commit ``22327d1``, ``make synth-part`` and
-``make synth-lane``) gives these counts:
+The requirements plan 23,000 cells a partition and 12,000 at the top
+level, about 104,000 placed cells in the lane.
+Sign-off's ``size`` check allows 1.5 times the plan in the synthesized
+netlist, buffers and tie cells aside: 34,500 cells for ``mlse_part`` and
+18,000 for ``mlse_lane``.
+Both levels miss it, and each miss stands as a pending row of sign-off.
 
-=========  =======  ============  ======  ===========  ====================
-Level      Planned  Synthesized   Flops   Cell area    Largest units
-=========  =======  ============  ======  ===========  ====================
-mlse_part  23,000   62,873        8,717   8,408 um2    branch metrics
-                                                       (2,618 cells an
-                                                       engine), ACS (1,867)
-mlse_lane  12,000   29,836        7,515   4,253 um2    ``lms`` (8,868),
-                                                       ``wdist`` (5,200)
-=========  =======  ============  ======  ===========  ====================
+=========  ========  =======  ===========  =======  ======  ====================
+Level      Planned   Bar      Synthesized  Placed   Flops   Largest units
+=========  ========  =======  ===========  =======  ======  ====================
+mlse_part  23,000    34,500   63,101       72,289   8,768   branch metrics
+                                                            (2,618 cells an
+                                                            engine), ACS (1,867)
+mlse_lane  12,000    18,000   34,927       48,023   10,364  ``lms`` (8,868),
+                                                            ``wdist`` (5,200)
+lane       104,000            287,331      337,179
+=========  ========  =======  ===========  =======  ======  ====================
+
+The synthesized counts are those of ``make synth-part`` and
+``make synth-lane`` with all cells; the lane's row counts four partitions
+and the top level.
+The placed counts come from the sign-off runs ``part-signoff-7`` and
+``lane-signoff-9``.
+The unit counts come from the first synthesis (commit ``22327d1``).
 
 ``N_ENG`` stays at 10, the smallest accepted count, since every further
 engine adds cells.
-The planned size is corrected to 63,000 cells for ``mlse_part`` and 30,000
-for the top level's own logic.
-The lane then holds about 282,000 cells before the clock trees and repair.
 The branch-metric units are large because each engine forms 16 errors, 16
 saturated squares and 16 two-step sums a cycle, with a register stage after
 each, to keep every stage outside the ACS within 14 gate levels.

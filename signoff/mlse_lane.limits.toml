@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 24000                   # ceiling: twice the planned 12,000 top-level cells
+cells = 12000                   # planned top-level cells (requirements: 12,000); the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 2.5               # a rail's 3%, bump to cell, split: 2.5% at the top level

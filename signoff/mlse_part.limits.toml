@@ -4,7 +4,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 46000                   # ceiling: twice the planned 23,000 cells
+cells = 23000                   # planned cells a partition (requirements: 23,000); the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 0.5               # a rail's 3%, bump to cell, split: 0.5% inside a partition

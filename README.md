@@ -10,35 +10,31 @@ An LMS unit refines each ONU's kernel from decision-directed errors.
 
 ![mlse_lane after routing](doc/images/mlse_lane_route.png)
 
-The partition `mlse_part` is signed off: rebuilt from the committed files
-on a new machine (`part-flow-6`, commit `190341d`), its whole sign-off
-run with the release bars (`part-signoff-7`) ends with SIGNOFF PASS, 28
-checks, with `signoff/pending` empty, and every figure equal to the
-earlier build's (`part-signoff-6`, `part-release-2`).
+Neither level is signed off. Sign-off's `size` check allows 1.5 times
+the requirements' planned cells in the synthesized netlist, and both
+levels miss it: the partition holds 58,551 cells without buffers and
+tie cells against 34,500, and the top level 34,927 against 18,000. Each
+miss stands as a row in `signoff/pending`, so a whole sign-off run ends
+SIGNOFF OPEN at best while the rows stand.
+
+The partition `mlse_part`, rebuilt from the committed files on a new
+machine (`part-flow-6`, commit `190341d`), passed every other check of
+its whole sign-off run with the release bars (`part-signoff-7`, 28
+checks, under the earlier size bar of 69,000 cells).
 
 The top level `mlse_lane` takes words with gaps inside a burst (design
 review R17): a burst runs from `smp_burst_start` to `smp_burst_end`,
 windows and decisions advance on valid words only, and `dec_valid`
 repeats the input's valid pattern 122 cycles later.
-Its rebuild from the committed files on the new machine, `lane-flow-9`
-(commit `4ca3ddb`), passes its whole sign-off run: `lane-signoff-9`
-ends with SIGNOFF PASS, 29 checks, with `signoff/pending` empty, and its
-run with the release bars (`lane-release-1`) ends with SIGNOFF PASS, 30
-checks.
+Its layout `lane-flow-9` (commit `4ca3ddb`) passed every other check of
+its whole sign-off run (`lane-signoff-9`, 29 checks, and `lane-release-1`
+with the release bars, 30 checks, under the earlier size bar of 36,000
+cells).
 Flat timing of that layout misses hold at FF by 0.5 ps on two paths from
-`u_part2` into the hub of `g_spine[2]` (`flat-timing-5`); every other
-mode and corner is met. The top level is therefore not closed by the
-project's own final judge. Its hand-off views are `handoff-4`; flat
-timing from those files reads the same miss.
-The earlier layout `lane-flow-7` passed both sign-off (`lane-signoff-5`)
-and flat timing (`flat-timing-3`), but the committed flow no longer
-builds it.
-`lane-flow-9` needed four flow changes on the way: the clean-up round
-routes every signal net again when the second round leaves more than
-100 router markers (`5fde62b`), `eco_hold` repairs slew (`ec3e2cd`) and
-times register-port hold from each corner's own reference (`4ca3ddb`),
-and `eco_skew` moves a late port register's clock gate ahead of the
-tree's delay buffer (`16c663b`).
+`u_part2` into the hub of `g_spine[2]` (`flat-timing-5`). Its shift-mode
+figures timed no register behind a clock gate; flat timing with the
+gates open has not been run on any layout. Its hand-off views are
+`handoff-4`.
 
 ## Targets and results
 
@@ -64,12 +60,14 @@ layout of `lane-flow-9`.
 | Top-level electrical | slew at most 320 ps | 0 pins over (worst 295.9 ps); 13 of 13 | run `lane-signoff-9` |
 | Top-level static IR drop | 2.5% | VDD 2.42% (16.9 mV), VSS 2.13% at 271.93 mW | run `lane-signoff-9` |
 | Top-level DRC and LVS | clean | DRC clean on the 337 of 1,682 windows that sign-off draws; LVS clean | run `lane-signoff-9` |
-| Flat timing, both levels | slack at least 0 | missed: hold -0.5 ps (func, FF) on 2 endpoints; setup +56.0 ps (func, SS); shift hold +7.6 ps (FF) | `flat_timing.tcl` sessions of `make flat-timing`, run `flat-timing-5` |
+| Flat timing, both levels | slack at least 0 | missed: hold -0.5 ps (func, FF) on 2 endpoints; setup +56.0 ps (func, SS); shift mode not judged, since its run timed no register behind a clock gate | `flat_timing.tcl` sessions of `make flat-timing`, run `flat-timing-5` |
 | Outline | at most 165,060 um2, fixed at RTL freeze | 574.560 x 287.280 um (165,059.6 um2); scan shift 40 of 40 chains | `make check-final-lane`, `make check-scan-lane` on `lane-flow-9` |
 | SLVT instances and cells | none | 0 in both levels' hand-off netlists (48,030 and 72,295 instances) and GDS | `check_slvt.py` in `make handoff`, run `handoff-4` |
 | Coverage | 90% lines and branches | top 99.06/97.13%, partition 100/100% | CI dry run `ci-dry-4` (commit `16452cb`) |
 | Mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 14 of 20, partition 27 of 30 and 17 of 20 | CI dry run `ci-dry-4` (commit `16452cb`) |
-| Top-level cells | 12,000 planned, 36,000 ceiling | 34,927 synthesized, 48,023 placed | run `lane-signoff-9` |
+| Partition cells | 23,000 planned; the `size` check allows 34,500 synthesized, buffers and ties aside | missed: 58,551 synthesized without buffers and ties (63,101 in all), 72,289 placed | `signoff run --only size` on the netlist of `make synth-part` (run `size-1`); placed: run `part-signoff-7` |
+| Top-level cells | 12,000 planned; the `size` check allows 18,000 synthesized, buffers and ties aside | missed: 34,927 synthesized, 48,023 placed | run `lane-signoff-9` |
+| Lane cells | about 104,000 placed | 287,331 synthesized, 337,179 placed (four partitions and the top level) | runs `part-signoff-7`, `lane-signoff-9` |
 
 Runs are recorded in `runs/runs.csv` with the commit of each; a record
 of each run that decided something is in `runs/`.
@@ -80,6 +78,15 @@ those figures are estimates.
 
 ## Open items
 
+- Both levels miss sign-off's `size` check, and neither is signed off
+  while its row in `signoff/pending` stands. The partition's ten
+  engines' branch-metric units (2,618 cells an engine) and ACS units
+  (1,867), and the top level's `lms` (8,868) and `wdist` (5,200), hold
+  most of the cells (the specification, Size). The lane is not
+  redesigned to shrink.
+- Flat timing in shift mode holds `scan_en`'s leaf loads at 1 and keeps
+  the clock gates open (`0ddb7b2`); it has not been run on a layout, so
+  no shift-mode flat figure stands.
 - Flat timing of `lane-flow-9` misses hold at FF in function mode by
   0.5 ps and 0.2 ps on `u_part2`'s `pdec_data[3]` and `pdec_tag[3]` into
   `g_spine[2]`'s hub (`flat-timing-5`); six more such endpoints lie
