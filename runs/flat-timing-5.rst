@@ -45,3 +45,11 @@ FF no worse than +6.4 ps (lane-signoff-9). The flat netlist loses these
 0.5 ps against the view. The top level's hold repair needs a margin on
 the partition-output paths that covers the difference between the view
 and flat timing; it has not been made.
+
+Shift mode
+----------
+
+The shift sessions of this run read the SDC with ``scan_en`` held at 1
+on the port. OpenSTA passes no clock through ``ICGx1_ASAP7_75t_R`` while
+its ``SE`` pin is held at 1, so these sessions timed no register behind
+a clock gate, and the shift figures above do not judge the lane.
