@@ -139,7 +139,8 @@ sign-off.
 | `make signoff-part` | the partition's whole sign-off run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make final-lane` | the top level's clock trees, routing, ECO and GDS on the partition's final views |
 | `make signoff-lane` | the top level's whole sign-off run, after the partition's |
-| `make flat-timing` | flat timing of the lane from both levels' sign-off outputs, both modes, SS, TT and FF |
+| `make flat-timing` | flat timing of the lane from both levels' sign-off outputs, both modes, SS, TT and FF; in shift mode `scan_en`'s leaf loads are held at 1 and the clock gates stay open |
+| `make check-flat-shift-selftest` | on a test netlist, the port's shift case leaves a gated flop's `SI` untimed and fails; the leaf pins' case times it |
 | `make handoff` | the hand-off views of both levels, their read-backs and manifest, in `build/handoff` |
 | `make signoff` | the release run: every level from a clean checkout, the views, both whole sign-off runs and the project's checks, with a one-line verdict |
 | `make check-fp-part`, `make check-fp-lane`, `make check-final-lane` | floorplan, keep-out, channel and scan checks |
