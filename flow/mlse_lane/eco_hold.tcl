@@ -24,6 +24,19 @@
 # lane-signoff-4 (+2.0 ps in both).
 set threshold_ps 2.0
 set delay_cell BUFx2_ASAP7_75t_R
+# Partition outputs
+# The top level times a path from a partition output through the
+# partition's Liberty view, and flat timing reads such paths lower: in
+# flat-timing-5, u_part2/pdec_data[3] into g_spine[2]'s hub missed FF hold
+# by 0.5 ps, where lane-signoff-9 read no hold at FF below +6.4 ps, so the
+# view stood at least 6.9 ps high. An endpoint whose path starts at a
+# partition therefore needs 12 ps here: the 6.9 ps, the 2 ps threshold
+# and 3 ps for the moves of the final route.
+set part_threshold_ps 12.0
+set part_master mlse_part
+# At most this many endpoints a run: more is a repair round's work.
+set max_endpoints 50
+set max_part_endpoints 200
 # Slew and capacitance margin, as in the second round (eco_fix).
 set slew_margin 10
 
@@ -111,21 +124,39 @@ lane::flat_input_hold
 register_input_hold
 pnr::report_corner_timing [pnr::report_path eco_hold_pre_timing.txt] {SS FF} 5
 
-# Endpoints below the threshold, at SS and FF
-proc short_endpoints {threshold} {
+# Endpoints below their threshold, at SS and FF
+# Returns {pins part_pins}: each a dict of endpoint names and slacks, the
+# second for paths through a partition output, which are queried on
+# their own so that no other group's count hides them.
+proc short_endpoints {threshold part_threshold} {
   set pins {}
+  set part_pins {}
+  set part_outputs [get_pins -of_objects [get_cells -filter "ref_name == $::part_master" *] \
+                      -filter "direction == output"]
+  if {[llength $part_outputs] == 0} {
+    pnr::fail "no output pin of a $::part_master instance"
+  }
   foreach scene {ss ff} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 5000 \
+                        -endpoint_path_count 1 -slack_max $part_threshold -through $part_outputs] {
+      set name [get_full_name [get_property $path_end endpoint]]
+      set slack [get_property $path_end slack]
+      if {![dict exists $part_pins $name]} {
+        dict set part_pins $name $slack
+        pnr::say [format "%s: hold %.1f ps at %s, from a partition" $name $slack $scene]
+      }
+    }
     foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
                         -endpoint_path_count 1 -slack_max $threshold] {
-      set pin [get_property $path_end endpoint]
-      set name [get_full_name $pin]
-      if {![dict exists $pins $name]} {
-        dict set pins $name [get_property $path_end slack]
-        pnr::say [format "%s: hold %.1f ps at %s" $name [get_property $path_end slack] $scene]
+      set name [get_full_name [get_property $path_end endpoint]]
+      set slack [get_property $path_end slack]
+      if {![dict exists $pins $name] && ![dict exists $part_pins $name]} {
+        dict set pins $name $slack
+        pnr::say [format "%s: hold %.1f ps at %s" $name $slack $scene]
       }
     }
   }
-  return $pins
+  return [list $pins $part_pins]
 }
 
 # Pins over their slew limit in either mode
@@ -159,11 +190,13 @@ proc inst_places {} {
   return $places
 }
 
-set endpoints [short_endpoints $threshold_ps]
+lassign [short_endpoints $threshold_ps $part_threshold_ps] endpoints part_endpoints
 set slew_before [slew_misses]
 pnr::say "$slew_before pins over their slew limit"
-if {[dict size $endpoints] == 0 && $slew_before == 0} {
-  pnr::say "no hold endpoint below $threshold_ps ps and no slew miss: no change"
+pnr::say "[dict size $endpoints] endpoints below $threshold_ps ps,\
+  [dict size $part_endpoints] from a partition below $part_threshold_ps ps"
+if {[dict size $endpoints] == 0 && [dict size $part_endpoints] == 0 && $slew_before == 0} {
+  pnr::say "no hold endpoint below its threshold and no slew miss: no change"
   pnr::write_checkpoint 5_route_hold
   exit
 }
@@ -193,10 +226,11 @@ proc worst_slacks {} {
   return [list $worst_setup $worst_hold]
 }
 
-# The swaps change no wire, so they are tried only when no slew miss
-# needs a route anyway.
+# The swaps change no wire, so they are tried only when no slew miss or
+# partition output needs a route anyway.
 set swapped {}
-foreach scene [expr {$slew_before == 0 ? {ss ff} : {}}] {
+set swap_scenes [expr {$slew_before == 0 && [dict size $part_endpoints] == 0 ? {ss ff} : {}}]
+foreach scene $swap_scenes {
   foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
                       -endpoint_path_count 1 -slack_max $threshold_ps] {
     if {[[get_property $path_end startpoint] is_top_level_port]} {
@@ -231,9 +265,14 @@ dict for {name swap} $swapped {
 if {[dict size $swapped] > 0} {
   pnr::say "swaps undone: buffers instead"
 }
-if {[dict size $endpoints] > 50} {
+if {[dict size $endpoints] > $max_endpoints} {
   pnr::fail "[dict size $endpoints] hold endpoints below $threshold_ps ps: a repair round, not this stage"
 }
+if {[dict size $part_endpoints] > $max_part_endpoints} {
+  pnr::fail "[dict size $part_endpoints] partition-output endpoints below $part_threshold_ps ps:\
+    a repair round, not this stage"
+}
+set endpoints [dict merge $endpoints $part_endpoints]
 
 # Slew repair, then one delay buffer in front of each endpoint, beside
 # its cell
