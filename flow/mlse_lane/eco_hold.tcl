@@ -26,13 +26,14 @@ set threshold_ps 2.0
 set delay_cell BUFx2_ASAP7_75t_R
 # Partition outputs
 # The top level times a path from a partition output through the
-# partition's Liberty view, and flat timing reads such paths lower: in
-# flat-timing-5, u_part2/pdec_data[3] into g_spine[2]'s hub missed FF hold
-# by 0.5 ps, where lane-signoff-9 read no hold at FF below +6.4 ps, so the
-# view stood at least 6.9 ps high. An endpoint whose path starts at a
-# partition therefore needs 12 ps here: the 6.9 ps, the 2 ps threshold
-# and 3 ps for the moves of the final route.
-set part_threshold_ps 12.0
+# partition's Liberty view, whose clock-to-output arc is the longest path
+# to that output; flat timing takes the shortest. On lane-flow-10's final
+# layout at FF the view read u_part2/pdec_data[3] into g_spine[2]'s hub at
+# +20.7 ps, where flat timing of the same layout (lane-flow-9's, in
+# flat-timing-5) read -0.5 ps: 21.2 ps apart. An endpoint whose path runs
+# through a partition output therefore needs 26 ps here: the 21.2 ps, the
+# 2 ps threshold and 3 ps for the moves of the final route.
+set part_threshold_ps 26.0
 set part_master mlse_part
 # At most this many endpoints a run: more is a repair round's work.
 set max_endpoints 50
