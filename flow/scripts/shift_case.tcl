@@ -36,9 +36,12 @@ proc shift_case::is_clock_gate {cell} {
 
 # Applies VALUE to the leaf loads of PORT behind its buffer tree, except
 # the clock gates' pins. Returns {case_pins gate_pins buffers}.
+# The tree is traced first and the constants set after, in one call for
+# each value: a constant set during the trace makes every later fanout
+# query update the whole design's constants again.
 proc shift_case::apply {port value} {
-  set case_pins 0
-  set gate_pins 0
+  set levels [dict create 0 {} 1 {}]
+  set gates {}
   set buffers 0
   set frontier [list [list [get_ports $port] $value]]
   while {[llength $frontier] > 0} {
@@ -55,20 +58,29 @@ proc shift_case::apply {port value} {
           }
           incr buffers
         } elseif {[shift_case::is_clock_gate $cell]} {
-          set_disable_timing -from CLK -to [get_property $pin lib_pin_name] $cell
-          incr gate_pins
+          lappend gates [list $cell [get_property $pin lib_pin_name]]
         } else {
-          set_case_analysis $level $pin
-          incr case_pins
+          dict lappend levels $level $pin
         }
       }
     }
     set frontier $next
   }
+  set case_pins 0
+  dict for {level pins} $levels {
+    if {[llength $pins] > 0} {
+      set_case_analysis $level $pins
+      incr case_pins [llength $pins]
+    }
+  }
   if {$case_pins == 0} {
     shift_case::fail "$port reaches no pin outside the clock gates"
   }
-  return [list $case_pins $gate_pins $buffers]
+  foreach gate $gates {
+    lassign $gate cell pin_name
+    set_disable_timing -from CLK -to $pin_name $cell
+  }
+  return [list $case_pins [llength $gates] $buffers]
 }
 
 # Endpoints with a hold check, and scan data pins of flops without one
