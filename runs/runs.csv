@@ -80,3 +80,11 @@ lane-signoff-9,4ca3ddb,signoff,34.0,,6.4,,0,7508.9
 flat-timing-5,4ca3ddb,flat,56.0,0.0,-0.5,,,
 handoff-4,77af0ee,handoff,,,-0.5,,,
 lane-release-1,77af0ee,signoff-release,34.0,,6.4,,0,7508.9
+part-flow-7,c716df5,6_final,52.0,0.0,5.3,,0,
+lane-flow-10,6265218,6_final,43.2,0.0,6.4,,0,
+part-signoff-8,6265218,signoff,52.0,,5.3,,0,10056.5
+lane-signoff-10,6265218,signoff,34.0,,6.4,,0,7508.9
+flat-timing-6,e35910e,flat,56.0,0.0,-0.5,,,
+lane-flow-11,132cde3,6_final,43.2,0.0,6.3,,0,
+lane-signoff-11,e35910e,signoff,34.1,,6.3,,0,7510.9
+flat-timing-7,e35910e,flat,56.0,0.0,4.9,,,

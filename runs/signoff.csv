@@ -4,19 +4,19 @@ mlse_lane,bench_burst_switch_cycles,10
 mlse_lane,bench_cycles,3815
 mlse_lane,bench_decisions_per_cycle,64
 mlse_lane,bench_decisions_per_word,64
-mlse_lane,cell_area_um2,7508.87
+mlse_lane,cell_area_um2,7510.92
 mlse_lane,core_area_um2,163262
 mlse_lane,die_area_um2,165060
 mlse_lane,excepted_endpoints,984
 mlse_lane,exceptions,8
-mlse_lane,hold_slack_ns,0.006413
+mlse_lane,hold_slack_ns,0.006261
 mlse_lane,max_delays_ns,1.25
 mlse_lane,period_ns,1.25
 mlse_lane,power_mw,271.928
-mlse_lane,setup_slack_ns,0.034027
+mlse_lane,setup_slack_ns,0.034054
 mlse_lane,synth_cells,34927
 mlse_lane,timed_endpoints,44106
-mlse_lane,wire_length_um,567251
+mlse_lane,wire_length_um,567305
 mlse_part,bench_ber_ppm,251
 mlse_part,bench_burst_switch_cycles,10
 mlse_part,bench_cycles,3815
