@@ -349,31 +349,30 @@ sign-off takes as black boxes with their LEF pins.
 Open items
 ----------
 
-The top level's layout in these notes is lane-flow-9, built from the
-committed files (commit ``4ca3ddb``), and the views of run ``handoff-4``
-are that layout's.
+The top level's layout for sign-off is lane-flow-11 (commit ``132cde3``).
+The outline, pins, power and clock figures in these notes and the views
+of run ``handoff-4`` are those of lane-flow-9, which lane-flow-11
+changes only by 28 hold buffers before the hubs' ``hub_pdec_*``
+registers.
 Neither level is signed off while these rows of sign-off's pending list
 stand:
 
 - the ``size`` check at each level: the partition's synthesized netlist
   holds 58,551 cells without buffers and tie cells against the check's
-  34,500, and the top level's 34,927 cells against 18,000 (1.5 times the
+  34,500, and the top level's 32,583 against 18,000 (1.5 times the
   requirements' 23,000 and 12,000 cells); the lane holds about 337,000
   placed cells against the requirements' 104,000 (the specification,
   Size).
 
-Every other check of the whole sign-off runs passed at both levels
-(runs ``part-signoff-7`` and ``lane-signoff-9``, under the earlier
-limits, whose size bars were 69,000 and 36,000 cells).
+Every other check of the whole sign-off runs passes (runs
+``part-signoff-8`` and ``lane-signoff-11``; the top level's ``levels``
+is open with the partition's run).
+Flat timing of lane-flow-11 is met in both modes at SS, TT and FF, with
+the clock gates open in shift mode (run ``flat-timing-7``, worst hold
++4.9 ps at FF).
 Open besides:
 
-- flat timing of lane-flow-9 misses hold at FF in function mode by
-  0.5 ps and 0.2 ps on two paths from ``u_part2`` into ``g_spine[2]``'s
-  hub (run ``flat-timing-5``); the timing models, as sign-off, do not
-  show them;
-- flat timing in shift mode has not been run with the clock gates open:
-  the figures of ``flat-timing-5`` and ``handoff-4`` in shift mode timed
-  no register behind a clock gate;
+- the hand-off views have not been built for lane-flow-11;
 - port budgets count from the register nearest the mean clock arrival
   of the lane's own registers at each corner, each partition being a
   block, as the hand-off SDC names it; flat timing's reference is the

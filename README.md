@@ -11,39 +11,38 @@ An LMS unit refines each ONU's kernel from decision-directed errors.
 ![mlse_lane after routing](doc/images/mlse_lane_route.png)
 
 Neither level is signed off. Sign-off's `size` check allows 1.5 times
-the requirements' planned cells in the synthesized netlist, and both
-levels miss it: the partition holds 58,551 cells without buffers and
-tie cells against 34,500, and the top level 34,927 against 18,000. Each
-miss stands as a row in `signoff/pending`, so a whole sign-off run ends
-SIGNOFF OPEN at best while the rows stand.
+the requirements' planned cells in the synthesized netlist, buffers and
+tie cells aside, and both levels miss it: the partition holds 58,551
+cells against 34,500, and the top level 32,583 against 18,000. Each
+miss stands as a row in `signoff/pending`, so each level's whole
+sign-off run ends SIGNOFF OPEN while the rows stand.
 
-The partition `mlse_part`, rebuilt from the committed files on a new
-machine (`part-flow-6`, commit `190341d`), passed every other check of
-its whole sign-off run with the release bars (`part-signoff-7`, 28
-checks, under the earlier size bar of 69,000 cells).
+The partition `mlse_part`, rebuilt from the committed files
+(`part-flow-7`), passes every other check of its whole sign-off run
+(`part-signoff-8`: SIGNOFF OPEN, 26 passed, open on `size` alone).
 
 The top level `mlse_lane` takes words with gaps inside a burst (design
 review R17): a burst runs from `smp_burst_start` to `smp_burst_end`,
 windows and decisions advance on valid words only, and `dec_valid`
 repeats the input's valid pattern 122 cycles later.
-Its layout `lane-flow-9` (commit `4ca3ddb`) passed every other check of
-its whole sign-off run (`lane-signoff-9`, 29 checks, and `lane-release-1`
-with the release bars, 30 checks, under the earlier size bar of 36,000
-cells).
-Flat timing of that layout misses hold at FF by 0.5 ps on two paths from
-`u_part2` into the hub of `g_spine[2]` (`flat-timing-5`). Its shift-mode
-figures timed no register behind a clock gate; flat timing with the
-gates open has not been run on any layout. Its hand-off views are
-`handoff-4`.
+Its layout `lane-flow-11` (commit `132cde3`) passes every other check of
+its whole sign-off run (`lane-signoff-11`: SIGNOFF OPEN, 27 passed, open
+on `size` and on `levels`, which follows the partition's open run).
+Flat timing of that layout is met in both modes at SS, TT and FF, with
+the clock gates open in shift mode (`flat-timing-7`: worst hold +4.9 ps
+at FF).
+The hand-off views `handoff-4` are those of `lane-flow-9`; they have not
+been built for `lane-flow-11`.
 
 ## Targets and results
 
-The partition's figures come from its whole sign-off run `part-signoff-7`
-(commit `190341d`, release bars).
+The partition's figures come from its whole sign-off run `part-signoff-8`
+(commit `6265218`), equal to those of `part-signoff-7` with the release
+bars.
 The top level's bench figures come from the function runs of the gap
 RTL (CI dry run `ci-dry-4`, commit `16452cb`); its layout figures from
-its whole sign-off run `lane-signoff-9` (commit `4ca3ddb`) on the
-layout of `lane-flow-9`.
+its whole sign-off run `lane-signoff-11` (commit `e35910e`) on the
+layout of `lane-flow-11`.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -51,28 +50,28 @@ layout of `lane-flow-9`.
 | Decisions a valid word, at the line rate with gaps | 64 | 64.00 | bench `gaps_line_rate` |
 | Burst switch | at most 12 cycles | 10, with gaps in the switch's cycles | bench `workload`, `gaps_edges`, `BSW.MAX` |
 | Output latency | constant | 122 cycles on every word, gaps included | every bench run |
-| Partition setup and hold, every mode and corner | slack at least 0 | setup +52.0 ps, hold +5.3 ps (FF), output hold +59.6 ps | run `part-signoff-7` |
-| Partition clocks, electrical, DRC, LVS, equivalence, gate-level runs | clean | clean | run `part-signoff-7` |
-| Partition static IR drop | 0.5% | VDD 0.252% (1.76 mV), VSS 0.239% at 58.64 mW | run `part-signoff-7` |
-| Top-level routing | clean | 0 router violations after the clean-up's whole route and the last repairs | run `lane-flow-9` |
-| Top-level setup and hold, every mode and corner | slack at least 0 | setup +66.0 ps at the registers, +34.0 ps at the outputs (func, SS); hold +6.4 ps (FF), +14.4 ps (TT), +25.0 ps (SS) | run `lane-signoff-9` |
-| Top-level clocks | port skew at most 62.5 ps, clock slew at most 60 ps | port skew 48.2 ps, clock slew 43.4 ps; 16 of 16 | run `lane-signoff-9` |
-| Top-level electrical | slew at most 320 ps | 0 pins over (worst 295.9 ps); 13 of 13 | run `lane-signoff-9` |
-| Top-level static IR drop | 2.5% | VDD 2.42% (16.9 mV), VSS 2.13% at 271.93 mW | run `lane-signoff-9` |
-| Top-level DRC and LVS | clean | DRC clean on the 337 of 1,682 windows that sign-off draws; LVS clean | run `lane-signoff-9` |
-| Flat timing, both levels | slack at least 0 | missed: hold -0.5 ps (func, FF) on 2 endpoints; setup +56.0 ps (func, SS); shift mode not judged, since its run timed no register behind a clock gate | `flat_timing.tcl` sessions of `make flat-timing`, run `flat-timing-5` |
-| Outline | at most 165,060 um2, fixed at RTL freeze | 574.560 x 287.280 um (165,059.6 um2); scan shift 40 of 40 chains | `make check-final-lane`, `make check-scan-lane` on `lane-flow-9` |
-| SLVT instances and cells | none | 0 in both levels' hand-off netlists (48,030 and 72,295 instances) and GDS | `check_slvt.py` in `make handoff`, run `handoff-4` |
+| Partition setup and hold, every mode and corner | slack at least 0 | setup +52.0 ps, hold +5.3 ps (FF) | run `part-signoff-8` |
+| Partition clocks, electrical, DRC, LVS, equivalence, gate-level runs | clean | clean | run `part-signoff-8` |
+| Partition static IR drop | 0.5% | VDD 0.252% (1.76 mV), VSS 0.239% at 58.64 mW | run `part-signoff-8` |
+| Top-level routing | clean | 0 router violations after the clean-up's whole route and the last repairs | run `lane-flow-11` |
+| Top-level setup and hold, every mode and corner | slack at least 0 | setup +65.6 ps at the registers, +34.1 ps at the outputs (func, SS); hold +6.3 ps (FF), +14.4 ps (TT), +25.0 ps (SS) | run `lane-signoff-11` |
+| Top-level clocks | port skew at most 62.5 ps, clock slew at most 60 ps | port skew 48.3 ps, clock slew 43.4 ps; 16 of 16 | run `lane-signoff-11` |
+| Top-level electrical | slew at most 320 ps | 0 pins over; 13 of 13 | run `lane-signoff-11` |
+| Top-level static IR drop | 2.5% | VDD 2.42% (16.9 mV), VSS 2.13% at 271.93 mW | run `lane-signoff-11` |
+| Top-level DRC and LVS | clean | DRC clean on the 337 of 1,682 windows that sign-off draws; LVS clean | run `lane-signoff-11` |
+| Flat timing, both levels | slack at least 0 | met in both modes at SS, TT and FF: setup +56.0 ps (func, SS), hold +4.9 ps (FF, both modes); 93,180 hold endpoints, every scan `SI` timed | `flat_timing.tcl` sessions, run `flat-timing-7` |
+| Outline | at most 165,060 um2, fixed at RTL freeze | 574.560 x 287.280 um (165,059.6 um2); scan shift 40 of 40 chains | `make check-final-lane`, `make check-scan-lane` on `lane-flow-11` |
+| SLVT instances and cells | none | 0 in both levels' final netlists (48,058 and 72,295 instances) and GDS | `check_slvt.py` in `make final-lane` and `make final-part`, runs `lane-flow-11`, `part-flow-7` |
 | Coverage | 90% lines and branches | top 99.06/97.13%, partition 100/100% | CI dry run `ci-dry-4` (commit `16452cb`) |
 | Mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 14 of 20, partition 27 of 30 and 17 of 20 | CI dry run `ci-dry-4` (commit `16452cb`) |
-| Partition cells | 23,000 planned; the `size` check allows 34,500 synthesized, buffers and ties aside | missed: 58,551 synthesized without buffers and ties (63,101 in all), 72,289 placed | `signoff run --only size` on the netlist of `make synth-part` (run `size-1`); placed: run `part-signoff-7` |
-| Top-level cells | 12,000 planned; the `size` check allows 18,000 synthesized, buffers and ties aside | missed: 34,927 synthesized, 48,023 placed | run `lane-signoff-9` |
-| Lane cells | about 104,000 placed | 287,331 synthesized, 337,179 placed (four partitions and the top level) | runs `part-signoff-7`, `lane-signoff-9` |
+| Partition cells | 23,000 planned; the `size` check allows 34,500 synthesized, buffers and ties aside | missed: 58,551 synthesized without buffers and ties (63,101 in all), 72,289 placed | run `part-signoff-8` |
+| Top-level cells | 12,000 planned; the `size` check allows 18,000 synthesized, buffers and ties aside | missed: 32,583 synthesized without buffers and ties (34,927 in all), 48,051 placed | run `lane-signoff-11` |
+| Lane cells | about 104,000 placed | 287,331 synthesized, 337,207 placed (four partitions and the top level) | runs `part-signoff-8`, `lane-signoff-11` |
 
 Runs are recorded in `runs/runs.csv` with the commit of each; a record
 of each run that decided something is in `runs/`.
 The latest recorded sign-off figures are in `runs/signoff.csv`: the
-partition's from `part-signoff-6`, the top level's from `lane-signoff-9`.
+partition's from `part-signoff-8`, the top level's from `lane-signoff-11`.
 Memory timing and power rest on typical-only views with a 10% derate, so
 those figures are estimates.
 
@@ -84,17 +83,17 @@ those figures are estimates.
   (1,867), and the top level's `lms` (8,868) and `wdist` (5,200), hold
   most of the cells (the specification, Size). The lane is not
   redesigned to shrink.
-- Flat timing in shift mode holds `scan_en`'s leaf loads at 1 and keeps
-  the clock gates open (`0ddb7b2`); it has not been run on a layout, so
-  no shift-mode flat figure stands.
-- Flat timing of `lane-flow-9` misses hold at FF in function mode by
-  0.5 ps and 0.2 ps on `u_part2`'s `pdec_data[3]` and `pdec_tag[3]` into
-  `g_spine[2]`'s hub (`flat-timing-5`); six more such endpoints lie
-  below +1 ps. The top level's sessions time these paths through the
-  partition's Liberty view and read them above 2 ps. The hold repair
-  needs a margin on partition-output paths that covers the view's
-  difference from flat timing; it has not been made, and no layout of the
-  committed flow has met flat timing.
+- The partition's timing view gives each output one arc, the longest
+  path's, so the top level's sessions and sign-off read hold on paths
+  from partition outputs up to about 21 ps higher than flat timing.
+  `eco_hold` holds such endpoints to 26 ps by the view; flat timing is
+  the judge of them.
+- The hand-off views (`handoff-4`) are those of `lane-flow-9`; `make
+  handoff` has not been run on `lane-flow-11`, so the hand-off's flat
+  run with the clock gates open has not run.
+- A top-level sign-off run that overlaps the partition's reads no
+  partition report: `lane-signoff-10` failed `levels` and left the
+  partitions out of its power. Run the two one after the other.
 - `make signoff`, the release run from a clean checkout, has not
   completed. Run `release-1` (a clean clone of `084bfa9`) rebuilt the
   partition byte for byte up to its placement and was stopped. Its steps
