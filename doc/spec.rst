@@ -494,13 +494,13 @@ fourth ``clk`` edge after a ``reg_clk`` edge ``E``:
 
 A metastable sample adds up to one cycle of its synchroniser's clock.
 After a reset that both domains sample, the edge of this rule is 12 to 31
-``clk`` cycles after ``rst_n`` rises, and a word that arrives earlier is not
-taken.
+``clk`` cycles after ``rst_n`` rises, and, but for the case below, a word
+that arrives earlier is not taken.
 
-After a pulse that only one domain samples and that comes during an earlier
-reset or up to 4 ``reg_clk`` cycles after the ``clk`` domain leaves it, the
-lane may take words from the fourth ``clk`` edge after ``rst_n`` rises; a
-source sends none before the edge of this rule.
+After a pulse that comes during an earlier reset or up to 4 ``reg_clk``
+cycles after the ``clk`` domain leaves it, the lane may take words from the
+fourth ``clk`` edge after ``rst_n`` rises; a source sends none before the
+edge of this rule.
 
 While ``clk``'s domain is in reset no sample is taken and ``dec_valid`` is
 0.
