@@ -126,8 +126,10 @@ LANE_BE_SHARED := flow/scripts/common_pnr.tcl $(LANE_FLOW)/config.tcl $(LANE_FLO
 
 # $(call lane_be_stage,SCRIPT,INPUT,OUTPUT,THREADS): as lane_stage, on
 # the views above and with a thread count of its own. The detailed router
-# scales with threads and runs with 8 (LANE_ROUTE_THREADS).
-LANE_ROUTE_THREADS ?= 8
+# scales with threads and runs with 10 (LANE_ROUTE_THREADS). The router's
+# result depends on its thread count: lane-flow-9 to lane-flow-11 ran with
+# 10, so the release reproduces them only at 10.
+LANE_ROUTE_THREADS ?= 10
 LANE_BE_RUN = env BUILD=$(BUILD) PLATFORM=$(PLATFORM) LANE_PART_VIEWS=$(LANE_BE_VIEWS) \
               LANE_NETLIST=$(LANE_NETLIST)
 
