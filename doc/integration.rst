@@ -10,8 +10,9 @@ the Oroblanco-MLSE interface.
 
 Figures name the run that measured them (the table of runs and the run
 records in ``runs/``).
-The release run (``make signoff`` from a clean checkout) has not
-completed; each figure is that of the signed-off build, with its run.
+The release run ``release-2`` (``make signoff`` on a clean checkout of
+commit ``7a86bee``) built the layouts, the hand-off views and both
+sign-off runs that these notes describe.
 
 Hand-off views
 --------------
@@ -349,11 +350,12 @@ sign-off takes as black boxes with their LEF pins.
 Open items
 ----------
 
-The top level's layout for sign-off is lane-flow-11 (commit ``132cde3``).
-The outline, pins, power and clock figures in these notes and the views
-of run ``handoff-4`` are those of lane-flow-9, which lane-flow-11
-changes only by 28 hold buffers before the hubs' ``hub_pdec_*``
-registers.
+The hand-off views of run ``release-2`` come from the layouts that the
+release run rebuilt: those of part-flow-7 and lane-flow-11, equal in
+every figure that the flow prints.
+The outline, pins, power and clock figures in these notes are those of
+lane-flow-9, which lane-flow-11 changes only by 28 hold buffers before
+the hubs' ``hub_pdec_*`` registers.
 Neither level is signed off while these rows of sign-off's pending list
 stand:
 
@@ -364,21 +366,21 @@ stand:
   placed cells against the requirements' 104,000 (the specification,
   Size).
 
-Every other check of the whole sign-off runs passes (runs
-``part-signoff-8`` and ``lane-signoff-11``; the top level's ``levels``
-is open with the partition's run).
-Flat timing of lane-flow-11 is met in both modes at SS, TT and FF, with
-the clock gates open in shift mode (run ``flat-timing-7``, worst hold
-+4.9 ps at FF).
+Every other check of the whole sign-off runs passes (run
+``release-2``; the top level's ``levels`` is open with the partition's
+run).
+Flat timing is met in both modes at SS, TT and FF, with the clock gates
+open in shift mode, on sign-off's outputs and on the hand-off files alone
+(run ``release-2``, worst hold +4.9 ps at FF).
 Open besides:
 
-- the hand-off views have not been built for lane-flow-11;
 - port budgets count from the register nearest the mean clock arrival
   of the lane's own registers at each corner, each partition being a
   block, as the hand-off SDC names it; flat timing's reference is the
   mean of all registers, the partitions' included;
-- ``make signoff``, the release run from a clean checkout, has not
-  completed;
+- function-mode setup from the hand-off files reads 12.4 ps lower at TT
+  and 6.5 ps lower at FF than on sign-off's outputs, for a cause not
+  traced;
 - the memories' typical-only views (above).
 
 Platform without SLVT
@@ -437,6 +439,6 @@ The SLVT results: no SLVT instance in either level's final netlist and no
 SLVT cell or implant shape in either level's final GDS
 (``flow/scripts/check_slvt.py`` at ``make final-part`` and
 ``make final-lane``, and on the hand-off files in ``make handoff``): run
-``handoff-4`` reads 72,295 instances in the partition's netlist and
-48,030 in the lane's, none SLVT, and no shape on the SLVT implant 97/0
+``release-2`` reads 72,295 instances in the partition's netlist and
+48,058 in the lane's, none SLVT, and no shape on the SLVT implant 97/0
 in either GDS.

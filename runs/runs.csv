@@ -88,3 +88,8 @@ flat-timing-6,e35910e,flat,56.0,0.0,-0.5,,,
 lane-flow-11,132cde3,6_final,43.2,0.0,6.3,,0,
 lane-signoff-11,e35910e,signoff,34.1,,6.3,,0,7510.9
 flat-timing-7,e35910e,flat,56.0,0.0,4.9,,,
+ci-dry-7,7a86bee,ci,,,,,,
+release-2/mlse_part,7a86bee,signoff,52.0,,5.3,,0,10056.5
+release-2/mlse_lane,7a86bee,signoff,34.1,,6.3,,0,7510.9
+release-2/flat,7a86bee,flat,56.0,0.0,4.9,,,
+release-2/handoff,7a86bee,handoff,56.0,0.0,4.9,,,

@@ -17,32 +17,32 @@ cells against 34,500, and the top level 32,583 against 18,000. Each
 miss stands as a row in `signoff/pending`, so each level's whole
 sign-off run ends SIGNOFF OPEN while the rows stand.
 
-The partition `mlse_part`, rebuilt from the committed files
-(`part-flow-7`), passes every other check of its whole sign-off run
-(`part-signoff-8`: SIGNOFF OPEN, 26 passed, open on `size` alone).
+The release run `release-2` (`make signoff` on a clean clone of commit
+`7a86bee`) builds both levels to GDS, the hand-off views, both sign-off
+runs and the project's checks in 5 hours. Every step and check passes,
+and its last line reads NOT PASSED because both levels are OPEN.
+The partition `mlse_part` passes every other check of its whole sign-off
+run (SIGNOFF OPEN, 26 passed, open on `size` alone).
 
 The top level `mlse_lane` takes words with gaps inside a burst (design
 review R17): a burst runs from `smp_burst_start` to `smp_burst_end`,
 windows and decisions advance on valid words only, and `dec_valid`
 repeats the input's valid pattern 122 cycles later.
-Its layout `lane-flow-11` (commit `132cde3`) passes every other check of
-its whole sign-off run (`lane-signoff-11`: SIGNOFF OPEN, 27 passed, open
-on `size` and on `levels`, which follows the partition's open run).
-Flat timing of that layout is met in both modes at SS, TT and FF, with
-the clock gates open in shift mode (`flat-timing-7`: worst hold +4.9 ps
-at FF).
-The hand-off views `handoff-4` are those of `lane-flow-9`; they have not
-been built for `lane-flow-11`.
+Its layout passes every other check of its whole sign-off run (SIGNOFF
+OPEN, 27 passed, open on `size` and on `levels`, which follows the
+partition's open run).
+The release's layouts equal those of `part-flow-7` and `lane-flow-11` in
+every figure that the flow prints, and its sign-off figures equal those
+of `part-signoff-8` and `lane-signoff-11`.
+Flat timing is met in both modes at SS, TT and FF, with the clock gates
+open in shift mode, both on sign-off's outputs and on the hand-off files
+alone (worst hold +4.9 ps at FF).
 
 ## Targets and results
 
-The partition's figures come from its whole sign-off run `part-signoff-8`
-(commit `6265218`), equal to those of `part-signoff-7` with the release
-bars.
-The top level's bench figures come from the function runs of the gap
-RTL (CI dry run `ci-dry-4`, commit `16452cb`); its layout figures from
-its whole sign-off run `lane-signoff-11` (commit `e35910e`) on the
-layout of `lane-flow-11`.
+Every figure below comes from the release run `release-2` (commit
+`7a86bee`): the bench, coverage and mutant figures from its two sign-off
+runs, the layout figures from the same runs on the layouts that it built.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -50,23 +50,23 @@ layout of `lane-flow-11`.
 | Decisions a valid word, at the line rate with gaps | 64 | 64.00 | bench `gaps_line_rate` |
 | Burst switch | at most 12 cycles | 10, with gaps in the switch's cycles | bench `workload`, `gaps_edges`, `BSW.MAX` |
 | Output latency | constant | 122 cycles on every word, gaps included | every bench run |
-| Partition setup and hold, every mode and corner | slack at least 0 | setup +52.0 ps, hold +5.3 ps (FF) | run `part-signoff-8` |
-| Partition clocks, electrical, DRC, LVS, equivalence, gate-level runs | clean | clean | run `part-signoff-8` |
-| Partition static IR drop | 0.5% | VDD 0.252% (1.76 mV), VSS 0.239% at 58.64 mW | run `part-signoff-8` |
-| Top-level routing | clean | 0 router violations after the clean-up's whole route and the last repairs | run `lane-flow-11` |
-| Top-level setup and hold, every mode and corner | slack at least 0 | setup +65.6 ps at the registers, +34.1 ps at the outputs (func, SS); hold +6.3 ps (FF), +14.4 ps (TT), +25.0 ps (SS) | run `lane-signoff-11` |
-| Top-level clocks | port skew at most 62.5 ps, clock slew at most 60 ps | port skew 48.3 ps, clock slew 43.4 ps; 16 of 16 | run `lane-signoff-11` |
-| Top-level electrical | slew at most 320 ps | 0 pins over; 13 of 13 | run `lane-signoff-11` |
-| Top-level static IR drop | 2.5% | VDD 2.42% (16.9 mV), VSS 2.13% at 271.93 mW | run `lane-signoff-11` |
-| Top-level DRC and LVS | clean | DRC clean on the 337 of 1,682 windows that sign-off draws; LVS clean | run `lane-signoff-11` |
-| Flat timing, both levels | slack at least 0 | met in both modes at SS, TT and FF: setup +56.0 ps (func, SS), hold +4.9 ps (FF, both modes); 93,180 hold endpoints, every scan `SI` timed | `flat_timing.tcl` sessions, run `flat-timing-7` |
-| Outline | at most 165,060 um2, fixed at RTL freeze | 574.560 x 287.280 um (165,059.6 um2); scan shift 40 of 40 chains | `make check-final-lane`, `make check-scan-lane` on `lane-flow-11` |
-| SLVT instances and cells | none | 0 in both levels' final netlists (48,058 and 72,295 instances) and GDS | `check_slvt.py` in `make final-lane` and `make final-part`, runs `lane-flow-11`, `part-flow-7` |
-| Coverage | 90% lines and branches | top 99.06/97.13%, partition 100/100% | CI dry run `ci-dry-4` (commit `16452cb`) |
-| Mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 14 of 20, partition 27 of 30 and 17 of 20 | CI dry run `ci-dry-4` (commit `16452cb`) |
-| Partition cells | 23,000 planned; the `size` check allows 34,500 synthesized, buffers and ties aside | missed: 58,551 synthesized without buffers and ties (63,101 in all), 72,289 placed | run `part-signoff-8` |
-| Top-level cells | 12,000 planned; the `size` check allows 18,000 synthesized, buffers and ties aside | missed: 32,583 synthesized without buffers and ties (34,927 in all), 48,051 placed | run `lane-signoff-11` |
-| Lane cells | about 104,000 placed | 287,331 synthesized, 337,207 placed (four partitions and the top level) | runs `part-signoff-8`, `lane-signoff-11` |
+| Partition setup and hold, every mode and corner | slack at least 0 | setup +52.0 ps, hold +5.3 ps (FF) | run `release-2` |
+| Partition clocks, electrical, DRC, LVS, equivalence, gate-level runs | clean | clean | run `release-2` |
+| Partition static IR drop | 0.5% | VDD 0.252% (1.76 mV), VSS 0.239% at 58.64 mW | run `release-2` |
+| Top-level routing | clean | 0 router violations after the clean-up's whole route and the last repairs | run `release-2` (`make final-lane`) |
+| Top-level setup and hold, every mode and corner | slack at least 0 | setup +65.6 ps at the registers, +34.1 ps at the outputs (func, SS); hold +6.3 ps (FF), +14.4 ps (TT), +25.0 ps (SS) | run `release-2` |
+| Top-level clocks | port skew at most 62.5 ps, clock slew at most 60 ps | port skew 48.3 ps, clock slew 43.4 ps; 16 of 16 | run `release-2` |
+| Top-level electrical | slew at most 320 ps | 0 pins over; 13 of 13 | run `release-2` |
+| Top-level static IR drop | 2.5% | VDD 2.42% (16.9 mV), VSS 2.13% at 271.93 mW | run `release-2` |
+| Top-level DRC and LVS | clean | DRC clean on the 337 of 1,682 windows that sign-off draws; LVS clean | run `release-2` |
+| Flat timing, both levels | slack at least 0 | met in both modes at SS, TT and FF: setup +56.0 ps (func, SS), hold +4.9 ps (FF, both modes); 93,180 hold endpoints, every scan `SI` timed | `make flat-timing` and the hand-off's flat run in `release-2` |
+| Outline | at most 165,060 um2, fixed at RTL freeze | 574.560 x 287.280 um (165,059.6 um2); scan shift 40 of 40 chains | `make check-final-lane`, `make check-scan-lane` in `release-2` |
+| SLVT instances and cells | none | 0 in both levels' final netlists (48,058 and 72,295 instances) and GDS | `check_slvt.py` in `make final-lane` and `make final-part`, run `release-2`, hand-off files included |
+| Coverage | 90% lines and branches | top 99.06/97.13%, partition 100/100% | run `release-2`; CI dry run `ci-dry-7` |
+| Mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 14 of 20, partition 27 of 30 and 17 of 20 | run `release-2`; CI dry run `ci-dry-7` |
+| Partition cells | 23,000 planned; the `size` check allows 34,500 synthesized, buffers and ties aside | missed: 58,551 synthesized without buffers and ties (63,101 in all), 72,289 placed | run `release-2` |
+| Top-level cells | 12,000 planned; the `size` check allows 18,000 synthesized, buffers and ties aside | missed: 32,583 synthesized without buffers and ties (34,927 in all), 48,051 placed | run `release-2` |
+| Lane cells | about 104,000 placed | 287,331 synthesized, 337,207 placed (four partitions and the top level) | run `release-2` |
 
 Runs are recorded in `runs/runs.csv` with the commit of each; a record
 of each run that decided something is in `runs/`.
@@ -88,17 +88,15 @@ those figures are estimates.
   from partition outputs up to about 21 ps higher than flat timing.
   `eco_hold` holds such endpoints to 26 ps by the view; flat timing is
   the judge of them.
-- The hand-off views (`handoff-4`) are those of `lane-flow-9`; `make
-  handoff` has not been run on `lane-flow-11`, so the hand-off's flat
-  run with the clock gates open has not run.
 - A top-level sign-off run that overlaps the partition's reads no
   partition report: `lane-signoff-10` failed `levels` and left the
-  partitions out of its power. Run the two one after the other.
-- `make signoff`, the release run from a clean checkout, has not
-  completed. Run `release-1` (a clean clone of `084bfa9`) rebuilt the
-  partition byte for byte up to its placement and was stopped. Its steps
-  take about 11 hours one after another, more than a session's working
-  window of six.
+  partitions out of its power. Run the two one after the other, as
+  `make signoff` does.
+- The release run takes 5 hours on 15 cores. Its last line stays NOT
+  PASSED while the `size` rows stand.
+- Function-mode setup from the hand-off files reads 12.4 ps lower at TT
+  and 6.5 ps lower at FF than flat timing on sign-off's outputs; hold
+  and shift mode agree. The cause is not traced.
 - The detailed router stops on pins without access point (DRT-1231)
   when an incremental route tears up wires that it kept: twice in
   `eco_fix` and twice in the first clean-up of `lane-flow-9`, which then
