@@ -378,9 +378,9 @@ Open besides:
   of the lane's own registers at each corner, each partition being a
   block, as the hand-off SDC names it; flat timing's reference is the
   mean of all registers, the partitions' included;
-- function-mode setup from the hand-off files reads 12.4 ps lower at TT
-  and 6.5 ps lower at FF than on sign-off's outputs, for a cause not
-  traced;
+- because of that reference, function-mode setup from the hand-off files
+  reads 12.4 ps lower at TT and 6.5 ps lower at FF than on sign-off's
+  outputs, at ``scan_out[34]`` (run ``release-2``);
 - the memories' typical-only views (above).
 
 Platform without SLVT

@@ -109,7 +109,20 @@ shift  FF      +820.7    +4.9
 
 Hold and every shift-mode figure agree between the two.
 Function-mode setup reads 12.4 ps lower at TT and 6.5 ps lower at FF from
-the hand-off files; the cause was not traced.
+the hand-off files.
+Both worst paths end at ``scan_out[34]``, from
+``u_part3/g_engine[7].u_engine.u_bmu.bm[65]``, and differ only in the
+output budget's reference register:
+
+- ``make flat-timing`` counts the 625 ps from
+  ``u_part0/g_engine[5].u_engine.u_bmu.bm2_delta[45]``, whose clock
+  arrives at 385.8 ps, nearest the mean of all the lane's registers;
+- the hand-off SDC counts it from ``u_wdist.g_link[1].buf_q[0][518]``, at
+  373.5 ps, nearest the mean of the top level's own registers, since it
+  serves the top level with each partition as a block.
+
+Shift mode's outputs have slack to spare, so its worst paths end
+elsewhere.
 
 Hand-off
 --------

@@ -95,8 +95,10 @@ those figures are estimates.
 - The release run takes 5 hours on 15 cores. Its last line stays NOT
   PASSED while the `size` rows stand.
 - Function-mode setup from the hand-off files reads 12.4 ps lower at TT
-  and 6.5 ps lower at FF than flat timing on sign-off's outputs; hold
-  and shift mode agree. The cause is not traced.
+  and 6.5 ps lower at FF than flat timing on sign-off's outputs, on the
+  output `scan_out[34]`: the hand-off SDC counts output budgets from the
+  register nearest the mean clock arrival of the top level's own
+  registers, flat timing from the one nearest the mean of all registers.
 - The detailed router stops on pins without access point (DRT-1231)
   when an incremental route tears up wires that it kept: twice in
   `eco_fix` and twice in the first clean-up of `lane-flow-9`, which then
